@@ -5,7 +5,7 @@ Interface
 This page gives everything that can be seen at the ports of ``ilf``: the
 streams, the parameter word, the ring packets and the registers, and the
 outcome wherever two requests can meet. The function behind them is in
-:doc:`specification`.
+the specification.
 
 Ports
 =====
@@ -63,7 +63,7 @@ bits   sample of group (r, c)
 ====== =========================================
 
 Output beats carry the filtered samples in the same layout, in the order given
-in :doc:`specification`.
+in the specification.
 
 Parameter word
 --------------

@@ -10,7 +10,7 @@ read the deblocked samples, never each other's results.
 
 The block is one flat macro on a 1.5 GHz core clock (``clk``) with a 100 MHz
 configuration ring (``ring_clk``) that is asynchronous to it. Ports, field
-layouts and the register map are given in :doc:`interface`. This page gives the
+layouts and the register map are given in the Interface page. This page gives the
 function that the reference model implements and the testbench checks, bit for
 bit.
 
@@ -32,7 +32,7 @@ multiple of 128. There ``h`` is (H mod 128) / 2, a multiple of 4 from 4 to 60.
 
 Pictures are sent CTU by CTU in raster order. The beats of a CTU are sent in
 raster order of its groups, row 0 first, column 0 first. Each CTU is preceded
-by its parameter word (see :doc:`interface`), which gives the CTU column (0 to
+by its parameter word (see the Interface page), which gives the CTU column (0 to
 59), ``h``, the QP, the nine filter enables, the parameter-set selections and
 the first-row, first-column, picture-start and picture-end flags.
 
@@ -71,7 +71,7 @@ class positions                                     D[k]
 ===== ============================================ ======
 
 The weight table is indexed by class ``k``, QP band ``b`` = QP >> 3 (QP is the
-6-bit field of the parameter word) and difference index ``a``:
+6-bit field of the parameter word) and difference index ``a``::
 
     W[k][b][a] = (G[a] * S[b] * D[k] + 128) >> 8
 
@@ -82,13 +82,13 @@ G[a]   0, 8, 12, 13, 12, 10, 8, 6, 5, 4, 3, 2, 1, 1, 0, 0  (a = 0 to 15)
 S[b]   4, 6, 8, 10, 12, 14, 16, 16  (b = 0 to 7)
 ====== =================================================================
 
-so every weight lies in 0 to 13. For each available neighbour:
+so every weight lies in 0 to 13. For each available neighbour::
 
     d    = n - x
     a    = min((|d| + 4) >> 3, 15)
     term = sgn(d) * W[k][b][a]
 
-An unavailable neighbour gives a term of 0. The offset is
+An unavailable neighbour gives a term of 0. The offset is ::
 
     sum = sum of the twelve terms              (-156 to 156)
     bif = (sum * strength + 16) >> 5           (-73 to 73)
@@ -134,7 +134,7 @@ the SAO table) and a threshold ``th`` (0 to 15).
 The co-located samples of a luma sample are the sample itself and the Cb and Cr
 samples of its group. Those of a chroma sample are the top-left luma sample of
 its group, 2r and 2c, and the group's Cb and Cr samples. With ``Y``, ``Cb`` and
-``Cr`` the co-located deblocked samples:
+``Cr`` the co-located deblocked samples::
 
     band_y  = Y  >> (10 - ybits)
     band_cb = Cb >> (10 - cbits)
@@ -142,7 +142,7 @@ its group, 2r and 2c, and the group's Cb and Cr samples. With ``Y``, ``Cb`` and
 
 With the edge enable set, the two neighbours ``p`` and ``q`` of the direction
 are read in the component's own plane. If either is unavailable the CC-SAO
-offset is 0. Otherwise
+offset is 0. Otherwise ::
 
     t(v) = +1 if v > th, -1 if v < -th, else 0
     e    = min(t(x - p) + t(x - q) + 2, 3)
@@ -159,6 +159,8 @@ is 0, the offset is 0.
 
 Merge and clip
 ==============
+
+The output sample is::
 
     out = min(max(x + bif + sao + ccsao, 0), 1023)
 
@@ -185,7 +187,7 @@ Pictures, configuration and commit
 ==================================
 
 The configuration registers and the CC-SAO offset tables (see
-:doc:`interface`) are written over the ring only between pictures. A picture
+the Interface page) are written over the ring only between pictures. A picture
 starts when the core takes the parameter word that has the picture-start flag
 from its parameter queue, and ends when the last output beat of the CTU whose
 word has the picture-end flag is transferred. While a picture is in flight the
