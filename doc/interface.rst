@@ -154,8 +154,8 @@ as 0 and are ignored on write.
 address                         kind  content
 =============================== ===== ======================================================
 0x0000 control                  W     bit 0: 1 commits the configuration
-0x0001 status                   R     bit 0 committed, bit 1 picture in flight, bits 4:2
-                                      offset table written since reset (Y, Cb, Cr)
+0x0001 status                   R     bit 0 committed, bit 1 picture in flight, bit 2, 3
+                                      and 4: Y, Cb and Cr offset table written since reset
 0x0010 bilateral strength       RW    3:0 luma, 7:4 Cb, 11:8 Cr
 0x0100 + 16 m + 4 s + 0         RW    SAO set ``s`` of component ``m``: 1:0 type
                                       (0 off, 1 band, 2 edge, 3 off), 3:2 edge class,
@@ -172,8 +172,14 @@ address                         kind  content
 
 Component ``m`` is 0 for luma, 1 for Cb and 2 for Cr. A write to table 0 writes
 all four luma copies. Entry ``i`` of a table is written by its low half and
-then its high half, with no other table write between them. The tables cannot
-be read over the ring.
+then its high half, with no other table write between them. The low half waits
+in one staging register shared by the three tables, which core reset clears to
+0. A write to either half counts as a write to the table for the commit rule.
+The tables cannot be read over the ring.
+
+A write of 0 to the control register is answered done and has no effect. An
+address that is unmapped for the kind of access is answered unmapped even
+while a picture is in flight. Reads are answered done during a picture.
 
 Where requests meet
 ===================

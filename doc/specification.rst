@@ -34,7 +34,9 @@ Pictures are sent CTU by CTU in raster order. The beats of a CTU are sent in
 raster order of its groups, row 0 first, column 0 first. Each CTU is preceded
 by its parameter word (see the Interface page), which gives the CTU column (0 to
 59), ``h``, the QP, the nine filter enables, the parameter-set selections and
-the first-row, first-column, picture-start and picture-end flags.
+the first-row, first-column, picture-start and picture-end flags. The word
+has no CTU row, which follows from the flags: the CTU row starts at 0 with the
+first-row flag and advances at each word with the first-column flag.
 
 Availability
 ============
