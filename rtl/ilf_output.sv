@@ -1,0 +1,135 @@
+module ilf_output #(
+  parameter int DEPTH = 11
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     window_valid,
+  input  logic                     window_last,
+  input  logic                     lane_valid,
+  input  ilf_pkg::offsets_t [5:0]  lane_out,
+
+  input  logic                     out_ready,
+  output logic                     out_valid,
+  output logic [59:0]              out_data,
+
+  output logic                     output_taken,
+  output logic                     picture_end
+);
+
+  localparam int POINTER_BITS = 4;
+
+  // merge and clip of the six lanes
+  logic [59:0] merged;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_merge
+    ilf_merge u_merge (
+      .offsets (lane_out[lane]),
+      .sample  (merged[10 * lane +: 10])
+    );
+  end
+
+  // picture-end mark travels beside the lanes
+  logic [ilf_pkg::LANE_LATENCY-1:0] last_delay;
+  logic merged_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_delay <= '0;
+    end else begin
+      last_delay <= {last_delay[ilf_pkg::LANE_LATENCY-2:0], window_valid & window_last};
+    end
+  end
+
+  assign merged_last = last_delay[ilf_pkg::LANE_LATENCY-1];
+
+  // The merge loads out_data directly while the FIFO is empty. out_ready goes
+  // straight to the load enables, because a registered ready would repeat or
+  // drop a beat.
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0] count;
+  logic [DEPTH-1:0][60:0] entry;
+  logic [60:0] head;
+  logic [60:0] candidate;
+  logic candidate_valid;
+  logic load;
+  logic push;
+  logic pop;
+  logic out_last;
+  logic head_valid;
+
+  always_comb begin
+    head = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head = head | (entry[k] & {61{read_pointer == POINTER_BITS'(k)}});
+    end
+  end
+
+  // closed by the synchronized reset a cycle before the flops clear
+  assign out_valid = head_valid && rst_n;
+
+  assign candidate = (count != '0) ? head : {merged_last, merged};
+  assign candidate_valid = count != '0 || lane_valid;
+  assign load = !out_valid || out_ready;
+  assign pop = load && count != '0;
+  assign push = lane_valid && !(load && count == '0);
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic gated_clk;
+    logic [60:0] value;
+
+    ilf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= {merged_last, merged};
+    end
+
+    assign entry[k] = value;
+  end
+
+  logic head_clk;
+
+  ilf_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load && candidate_valid),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= candidate[59:0];
+    out_last <= candidate[60];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+      output_taken <= 1'b0;
+    end else begin
+      if (load) begin
+        head_valid <= candidate_valid;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      output_taken <= out_valid && out_ready;
+    end
+  end
+
+  assign picture_end = out_valid && out_ready && out_last;
+
+endmodule
