@@ -1,0 +1,83 @@
+THREADS ?= 8
+BUILD := build/ilf
+SIGNOFF_OUT ?= build/signoff-flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_TARGET ?= place
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+include tools/tools.mk
+-include flow/backend.mk
+
+STAMP := scripts/stamp.sh
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc constraints/ilf.sdc tools/tools.mk
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_4_pdn.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD):
+	mkdir -p $@
+
+# synthesis
+$(BUILD)/synth.sum: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/ilf_flow.sdc constraints/ilf.sdc FORCE | $(BUILD)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	$(call synthesize,$@,$(BUILD),$(RTL_FILES)) > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; false)
+	@grep -E "FLOW-040|FLOW-042" $(BUILD)/1_synth.log || true
+
+# floorplan: outline, scan swap, macros, pins, power grid
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(LAYOUT_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sum
+	ILF_BUILD=$(BUILD) $(call run_layout,flow/floorplan.tcl,$(BUILD)/2_1_floorplan.log)
+
+$(BUILD)/macros.sum: $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/macros.sum
+	ILF_BUILD=$(BUILD) $(call run_layout,flow/macros.tcl,$(BUILD)/2_2_macros.log)
+
+$(BUILD)/pins.sum: $(BUILD)/2_2_macros.odb flow/pins.tcl constraints/pin_order.txt $(LAYOUT_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/pins.sum
+	ILF_BUILD=$(BUILD) $(call run_layout,flow/pins.tcl,$(BUILD)/2_3_pins.log)
+
+$(BUILD)/pdn.sum: $(BUILD)/2_3_pins.odb flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_4_pdn.odb $(BUILD)/2_4_pdn.def &: $(BUILD)/pdn.sum
+	ILF_BUILD=$(BUILD) $(call run_layout,flow/pdn.tcl,$(BUILD)/2_4_pdn.log)
+
+# placement
+$(BUILD)/place.sum: $(BUILD)/2_4_pdn.odb flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(LAYOUT_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sum
+	ILF_BUILD=$(BUILD) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log)
+
+# supply sources for the drop analysis
+power-sources: $(BUILD)/2_4_pdn.def
+	python3 scripts/power_sources.py $< > signoff/ilf_power.toml
+
+# checks
+early: $(BUILD)/3_place.def
+	signoff run signoff/ilf.toml --early $< --out $(SIGNOFF_OUT)/early
+
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $< flow/settings.tcl constraints/pin_order.txt $(BUILD)/scan_chains.txt
+
+check-floorplan-case:
+	! python3 scripts/check_floorplan.py tests/cases/pin_moved.def flow/settings.tcl constraints/pin_order.txt > $(BUILD)/pin_moved.txt
+	grep -q "^FAIL pin_order" $(BUILD)/pin_moved.txt
+
+test:
+	signoff run signoff/ilf.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	$(MAKE) $(FLOW_TARGET)
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case

@@ -1,0 +1,3 @@
+set core_period 666.67
+set scan_mode func
+source constraints/ilf.sdc

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+set build [expr {[info exists ::env(ILF_BUILD)] ? $::env(ILF_BUILD) : "build/ilf"}]
+
+proc read_libraries {} {
+  foreach library $::slow_libs { read_liberty $library }
+}
+
+proc open_checkpoint {name} {
+  read_libraries
+  read_db $::build/$name.odb
+  read_sdc $::flow_sdc
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use
+}
+
+proc save_checkpoint {name} {
+  write_db $::build/$name.odb
+}
+
+proc source_hook {name} {
+  if {[info exists ::env(ILF_SCAN)] && $::env(ILF_SCAN) eq "0"} {
+    puts "WARNING: ILF_SCAN=0 leaves out $name, so the design has no scan"
+    return
+  }
+  if {![file exists $name]} { error "$name is missing: the flow needs it for scan" }
+  uplevel #0 [list source $name]
+}

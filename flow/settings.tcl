@@ -1,0 +1,62 @@
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavor {L R SL} { file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set line_buffer_master fakeram_256x128
+set offset_master fakeram7_256x32
+set macro_lefs [list $platform/lef/$line_buffer_master.lef $platform/lef/$offset_master.lef]
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+
+# timing views, standard cells first so that their units stand
+set slow_libs {}
+foreach flavor {LVT RVT SLVT} {
+  lappend slow_libs $library_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $library_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib.gz]
+  }
+}
+lappend slow_libs $library_dir/$line_buffer_master.lib $library_dir/$offset_master.lib
+set flow_sdc constraints/ilf_flow.sdc
+
+# cells kept out of repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+
+# floorplan
+set utilization 0.63
+set aspect_ratio 2.0
+set core_margin 2.16
+set site asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# macros
+set luma_pattern *luma*
+set chroma_pattern *chroma*
+set pin_channel 10.0
+set back_gap 2.0
+set macro_halo 1.0
+set row_min_width 12.0
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_order_file constraints/pin_order.txt
+set west_pin_layer M4
+set south_pin_layer M5
+set south_pin_pitch_max 2.0
+
+# power grid
+set rail_width 0.018
+set strap_layers {M8 M9}
+set strap_width 1.6
+set strap_pitch 12.5
+set strap_offset 3.125
+set strap_cut_pitch 0.114
+
+# placement
+set place_density 0.70
+set setup_margin 10

@@ -1,0 +1,127 @@
+include = ["signoff/ilf.limits.toml", "signoff/ilf_power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/ilf/1_synth.v"
+def = "build/ilf/6_final.def"
+gds = "build/ilf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ilf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ilf_shift.sdc"]
+
+# ports that the specification leaves to the project
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 10
+
+# shift budgets: the wide interfaces keep their functional ones, and scan has 4 ns
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "par_*"
+modes = ["shift"]
+input_ns = [0.0, 0.367]
+output_ns = [0.0, 0.367]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+# the kit's models OR the write data into the array; ours write it
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into eight chains after the first placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every synchronizer stage takes the scan chain, so the raw resets reach no register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters a three-stage synchronizer in each clock domain"
+
+# ring and core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_config.u_ring_node.request"]
+reason = "four-phase request, synchronized by u_config.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_config.u_config.acknowledge"]
+reason = "four-phase acknowledge, synchronized by u_ring_node.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_config.u_ring_node.request_address", "u_ring_config.u_ring_node.request_data", "u_ring_config.u_config.response_status"]
+reason = "address and data are held while the request is high, and the status while the acknowledge is high"
