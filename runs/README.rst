@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this table. Slack is in
+ps at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold at SS and
+FF. Area is the standard-cell area in um2, macros aside. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - r01
+     - 6a17d6a
+     - synthesis
+     - -122 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 76,893
+     - 13,269
+     - r01_trial_netlist.rst
+   * - r02
+     - 6a17d6a
+     - placement, scan swapped, chains not stitched, ideal clocks
+     - +11
+     - 0
+     - not run
+     - -
+     - -
+     - 83,976
+     - 16,453
+     - r01_trial_netlist.rst
