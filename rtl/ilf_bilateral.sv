@@ -41,7 +41,8 @@ module ilf_bilateral (
   assign center_held = center & {10{enable}};
   assign neighbour_held = neighbour & {120{enable}};
 
-  // first stage: sign and difference index, index 0 for an unavailable neighbour
+  // first stage, difference index and sign
+  // an unavailable neighbour takes index 0, whose weight is 0
   logic [11:0][3:0] index;
   logic [11:0] negative;
   logic [11:0][3:0] index_first;
@@ -64,7 +65,7 @@ module ilf_bilateral (
     negative_first <= negative;
   end
 
-  // second stage: weights, reduced to a sum and a carry word modulo 512
+  // second stage, weights reduced to sum and carry words modulo 512
   function automatic logic [1:0][8:0] carry_save(logic [8:0] a, logic [8:0] b, logic [8:0] c);
     logic [1:0][8:0] result;
     result[0] = a ^ b ^ c;
@@ -107,7 +108,7 @@ module ilf_bilateral (
     partial_second <= level_five;
   end
 
-  // third stage: sum, strength and rounding
+  // third stage, strength and rounding
   logic signed [8:0] sum;
   logic signed [13:0] product;
 

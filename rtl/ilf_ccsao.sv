@@ -91,7 +91,7 @@ module ilf_ccsao #(
 
   assign edge_class = (edge_sum > 3'd3) ? 2'd3 : edge_sum[1:0];
 
-  // class: {band_y, band_cb, band_cr, edge} reduced to 8 bits
+  // class {band_y, band_cb, band_cr, edge}, low 8 bits
   logic [2:0] band_y;
   logic [2:0] band_cb;
   logic [2:0] band_cr;
@@ -109,7 +109,7 @@ module ilf_ccsao #(
       class_full = (class_full << 2) | 11'(edge_class);
   end
 
-  // first stage: class and read request
+  // first stage, class and read request
   logic read;
   logic read_first;
   logic [7:0] class_first;
@@ -120,7 +120,7 @@ module ilf_ccsao #(
     class_first <= class_full[7:0];
   end
 
-  // second stage: table read, written only between pictures
+  // second stage, table read
   logic read_second;
   logic [31:0] entry;
 
@@ -145,7 +145,7 @@ module ilf_ccsao #(
     end
   end
 
-  // third stage: set of the CTU, zero without a read
+  // third stage, the CTU's set or zero without a read
   assign offset = read_second ? $signed(entry[8 * set +: 8]) : 8'sd0;
 
 endmodule

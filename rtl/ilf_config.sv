@@ -31,8 +31,9 @@ module ilf_config (
     .q   (request_seen)
   );
 
-  // handshake: capture, decide, acknowledge
-  // it runs through a core reset and refuses there, so the ring is always answered from the core's own state
+  // capture, decide, acknowledge
+  // the handshake runs through a core reset and refuses there, so the ring is always answered from the
+  // core's own state
   logic capture;
   logic pending;
 
@@ -168,7 +169,7 @@ module ilf_config (
   assign cfg.sao = sao_sets;
   assign cfg.ccsao = classifiers;
 
-  // offset tables: the low half waits for its high half
+  // offset tables, the low half waits for its high half
   logic [15:0] low_half;
   logic table_clk;
 

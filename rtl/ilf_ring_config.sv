@@ -33,7 +33,6 @@ module ilf_ring_config (
   ilf_ring_node u_ring_node (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
-    .core_rst_n_ring (core_rst_n_ring),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),

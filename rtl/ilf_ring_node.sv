@@ -1,7 +1,6 @@
 module ilf_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        core_rst_n_ring,
   input  logic        scan_en,
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
@@ -20,7 +19,6 @@ module ilf_ring_node (
   localparam logic [1:0] WRITE = 2'b01;
   localparam logic [1:0] READ = 2'b10;
   localparam logic [1:0] RESPONSE = 2'b11;
-  localparam logic [1:0] REFUSED = 2'b01;
   localparam logic [1:0] BUSY = 2'b11;
   localparam logic [3:0] BUSY_GAP = 4'd10;
 
@@ -32,7 +30,7 @@ module ilf_ring_node (
     .q   (acknowledge_seen)
   );
 
-  // packet framing: header, address, data on consecutive cycles
+  // packet framing
   logic [1:0] position;
 
   always_ff @(posedge ring_clk) begin
@@ -104,7 +102,7 @@ module ilf_ring_node (
   logic [1:0] answer_status;
   logic [15:0] answer_data;
 
-  assign answer_load = start | (request & acknowledge_seen);
+  assign answer_load = request & acknowledge_seen;
 
   ilf_clock_gate u_answer_gate (
     .clk       (ring_clk),
@@ -114,13 +112,8 @@ module ilf_ring_node (
   );
 
   always_ff @(posedge answer_clk) begin
-    if (start) begin
-      answer_status <= REFUSED;
-      answer_data <= 16'd0;
-    end else begin
-      answer_status <= response_status;
-      answer_data <= response_data;
-    end
+    answer_status <= response_status;
+    answer_data <= response_data;
   end
 
   // eight-stage pass-through

@@ -74,7 +74,7 @@ module ilf_sao (
 
   assign band_index = x_held[9:5] - band_position;
 
-  // first and second stage: category
+  // category through two stages
   logic hit_first;
   logic [1:0] index_first;
   logic hit_second;
@@ -87,7 +87,7 @@ module ilf_sao (
     index_second <= index_first;
   end
 
-  // third stage: offset of the category
+  // offset of the category
   assign offset = hit_second ? $signed(offsets[index_second]) : 6'sd0;
 
 endmodule
