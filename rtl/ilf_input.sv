@@ -29,7 +29,7 @@ module ilf_input (
     beat_data <= in_data;
   end
 
-  // parameter queue of one word; reserved bits are dropped
+  // parameter queue of one word, without the reserved bits
   logic param_accept;
   logic param_ready;
   logic [43:0] param_held;

@@ -93,7 +93,7 @@ module ilf_window_column (
     corner <= corner_data;
   end
 
-  // rows R-3 to R-1 of the left columns; rows -2 and -1 come from the corner
+  // left columns of rows R-3 to R-1, seeded with the corner at row 0
   logic slider_clk;
 
   ilf_clock_gate u_slider_gate (
