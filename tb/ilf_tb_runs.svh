@@ -1,0 +1,392 @@
+// Sustained traffic and the power workload. The sao_only and idle runs draw the
+// same settings and picture, so that their power compares with it.
+task automatic run_workload(enable_policy_t policy);
+  config_t settings = random_config(3, 2, 2);
+  picture_t picture = new_picture(2, 256);
+  write_config(settings, 2);
+  commit();
+  $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+  send_picture(picture, policy, 2);
+  wait_traffic_done();
+  $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+  if (policy == ENABLE_ALL) begin
+    $display("FIGURE ctu_cycles %0d", ctu_cycles_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  end
+endtask
+
+task automatic run_idle();
+  config_t settings = random_config(3, 2, 2);
+  picture_t picture = new_picture(2, 256);
+  write_config(settings, 2);
+  commit();
+  $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+  wait_cycles(nominal_cycles(picture));
+  $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+  if (beats_accepted != 0 || outputs_taken != 0) fail("traffic in the idle run");
+endtask
+
+task automatic run_stalls();
+  config_t settings = random_config(3, 3, 4, 20);
+  in_stalls = 1'b1;
+  par_stalls = 1'b1;
+  out_stalls = 1'b1;
+  junk_data = 1'b1;
+  write_config(settings, 4);
+  commit();
+  send_picture(new_picture(2, 136), ENABLE_RANDOM);
+  wait_traffic_done();
+  commit();
+  send_picture(new_picture(1, 72, STYLE_HIGH_CONTRAST), ENABLE_RANDOM);
+  wait_traffic_done();
+endtask
+
+// table entry 0 of every component, enough for the classifiers as reset
+task automatic minimal_tables();
+  for (int m = 0; m < 3; m++) send_table_entry(m, 0, next_random(STREAM_TEST));
+  wait_ring_idle();
+endtask
+
+task automatic run_core_reset();
+  config_t settings = random_config(2, 2, 2);
+  int taken;
+  int ended;
+  int id;
+
+  write_config(settings, 2);
+  commit();
+  send_picture(new_picture(2, 128), ENABLE_ALL, 2);
+  wait_beats(random_range(STREAM_TEST, 2500, 6000));
+
+  // reset in mid-picture
+  wait_ring_idle();
+  taken = core_resets_taken;
+  ended = core_resets_ended;
+  safe_instant();
+  rst_n = 1'b0;
+  core_reset_length = CORE_RESET_CYCLES;
+  while (core_resets_taken == taken) @(negedge clk);
+  id = ring_send(1'b1, ADDR_STRENGTH, 16'h0123);
+  send_picture(new_picture(1, 16), ENABLE_ALL, 2);
+  while (core_resets_ended == ended) @(negedge clk);
+  wait_request(id);
+  if (requests[id].status != STATUS_REFUSED) fail("write during a core reset not refused");
+  if (outputs_taken == 0) fail("no output beat before the reset");
+  wait_cycles(300);
+  expect_read(ADDR_STATUS, STATUS_DONE, 0);
+  expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
+  expect_read(classifier_address(0), STATUS_DONE, 0);
+
+  // the waiting picture needs the tables and a commit
+  settings = random_config(2, 2, 2);
+  write_config(settings, 2);
+  commit();
+  wait_traffic_done();
+
+  // reset at every phase of a register write crossing
+  for (int point = 0; point < 40; point++) begin
+    id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
+    wait_after_header(id, point * 4);
+    core_reset();
+    wait_ring_idle();
+    expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
+  end
+
+  // the core runs again after a reset
+  minimal_tables();
+  commit();
+  send_picture(new_picture(1, 24), ENABLE_RANDOM);
+  wait_traffic_done();
+endtask
+
+// The node must ignore the request in the three edges after the reset and act
+// on the one that follows at the fourth.
+task automatic ring_reset_with_flits(int ignored_write_data, int live_write_data, output int live_id);
+  int ended = ring_resets_ended;
+  while (ring_tx.size() > 0) @(negedge clk);
+  @(posedge ring_clk);
+  #1;
+  ring_rst_n = 1'b0;
+  ring_reset_length = RING_RESET_CYCLES;
+  ring_gap(RING_RESET_CYCLES);
+  void'(ring_send(1'b1, ADDR_STRENGTH, ignored_write_data));
+  live_id = ring_send(1'b1, ADDR_STRENGTH, live_write_data);
+  while (ring_resets_ended == ended) @(negedge clk);
+endtask
+
+task automatic run_ring_reset();
+  config_t settings = random_config(2, 2, 2);
+  int id;
+  int live;
+
+  write_config(settings, 2);
+  commit();
+  send_picture(new_picture(2, 72), ENABLE_ALL, 2);
+  wait_beats(1500);
+
+  // ring reset in mid-picture
+  wait_ring_idle();
+  id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
+  while (requests[id].header_edge < 0) @(negedge clk);
+  wait_ring_cycles(random_range(STREAM_TEST, 1, 6));
+  ring_reset_with_flits(random_range(STREAM_TEST, 1, 4095), random_range(STREAM_TEST, 1, 4095), live);
+  wait_request(live);
+  if (requests[live].status != STATUS_REFUSED) fail("write after a ring reset in mid-picture not refused");
+  expect_read(ADDR_STATUS, STATUS_DONE);
+  wait_traffic_done();
+  expect_read(ADDR_STRENGTH, STATUS_DONE, settings.strength);
+
+  // write lost between pictures
+  for (int point = 0; point < 6; point++) begin
+    wait_ring_idle();
+    id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
+    while (requests[id].header_edge < 0) @(negedge clk);
+    wait_ring_cycles(point);
+    ring_reset();
+    wait_ring_idle();
+    expect_read(ADDR_STRENGTH, STATUS_DONE);
+  end
+
+  // ring reset between pictures
+  ring_reset_with_flits(random_range(STREAM_TEST, 1, 4095), random_range(STREAM_TEST, 1, 4095), live);
+  wait_request(live);
+  if (requests[live].status != STATUS_DONE) fail("write after a ring reset between pictures not applied");
+  expect_read(ADDR_STRENGTH, STATUS_DONE, requests[live].data);
+
+  // picture with the strength held
+  commit();
+  send_picture(new_picture(2, 16), ENABLE_ALL, 2);
+  wait_traffic_done();
+endtask
+
+task automatic run_both_resets();
+  config_t settings = random_config(2, 2, 2);
+  int id;
+  int state;
+  int request_kind;
+
+  write_config(settings, 2);
+  commit();
+  send_picture(new_picture(1, 16), ENABLE_ALL, 2);
+  wait_traffic_done();
+
+  for (int point = 0; point < 36; point++) begin
+    // random start state
+    state = random_below(STREAM_TEST, 3);
+    if (state == 0) begin
+      minimal_tables();
+      commit();
+      send_picture(new_picture(1, 24), ENABLE_RANDOM);
+      wait_beats(random_range(STREAM_TEST, 10, 1500));
+    end else if (state == 1) begin
+      send_table_entry(random_below(STREAM_TEST, 3), 0, next_random(STREAM_TEST));
+    end
+
+    // both resets across one crossing
+    request_kind = random_below(STREAM_TEST, 3);
+    id = ring_send(request_kind != 0, request_kind == 2 ? ADDR_CONTROL : request_kind == 1 ? ADDR_STRENGTH : ADDR_STATUS,
+                   request_kind == 2 ? 1 : random_range(STREAM_TEST, 1, 4095));
+    wait_after_header(id, point * 5);
+    both_resets();
+    wait_ring_idle();
+    expect_read(ADDR_STATUS, STATUS_DONE, 0);
+
+    // picture from the reset state
+    if (point % 5 == 4) begin
+      minimal_tables();
+      commit();
+      send_picture(new_picture(1, 8), ENABLE_RANDOM);
+      wait_traffic_done();
+    end
+  end
+endtask
+
+// write around the start of a picture
+task automatic r8_point(int release_offset, output logic [1:0] status);
+  int id;
+  commit();
+  par_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+  send_picture(new_picture(1, 8), ENABLE_ALL, 2);
+  id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
+  while (requests[id].header_edge < 0) @(negedge clk);
+  par_release_cycle = cycle + release_offset;
+  wait_request(id);
+  status = requests[id].status;
+  wait_traffic_done();
+  par_release_cycle = 0;
+endtask
+
+task automatic run_configuration();
+  config_t settings = random_config(3, 2, 4);
+  logic [1:0] status;
+  int first_done;
+  int last_refused;
+
+  // registers after reset
+  expect_read(ADDR_STATUS, STATUS_DONE, 0);
+  expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
+  expect_read(sao_address(2, 3, 2), STATUS_DONE, 0);
+  expect_read(classifier_address(1), STATUS_DONE, 0);
+
+  // unmapped addresses and kinds
+  expect_read(ADDR_CONTROL, STATUS_UNMAPPED, 0);
+  expect_write(ADDR_STATUS, 1, STATUS_UNMAPPED);
+  expect_read(table_address(0, 5, 0), STATUS_UNMAPPED, 0);
+  expect_read(table_address(2, 255, 1), STATUS_UNMAPPED, 0);
+  expect_write(table_address(3, 0, 0), 1, STATUS_UNMAPPED);
+  expect_write(sao_address(0, 1, 3), 7, STATUS_UNMAPPED);
+  expect_read(sao_address(1, 2, 3), STATUS_UNMAPPED, 0);
+  expect_write(sao_address(3, 0, 0), 7, STATUS_UNMAPPED);
+  expect_write(classifier_address(3), 7, STATUS_UNMAPPED);
+  expect_read('h0011, STATUS_UNMAPPED, 0);
+  expect_write('h0300, 7, STATUS_UNMAPPED);
+  expect_write('h4000, 7, STATUS_UNMAPPED);
+
+  // read-back, with bits that do not exist set
+  for (int m = 0; m < 3; m++)
+    for (int s = 0; s < 4; s++)
+      for (int w = 0; w < 3; w++) void'(ring_send(1'b1, sao_address(m, s, w), next_random(STREAM_TEST)));
+  for (int m = 0; m < 3; m++) void'(ring_send(1'b1, classifier_address(m), next_random(STREAM_TEST)));
+  void'(ring_send(1'b1, ADDR_STRENGTH, next_random(STREAM_TEST)));
+  for (int m = 0; m < 3; m++)
+    for (int s = 0; s < 4; s++)
+      for (int w = 0; w < 3; w++) void'(ring_send(1'b0, sao_address(m, s, w), 0));
+  for (int m = 0; m < 3; m++) void'(ring_send(1'b0, classifier_address(m), 0));
+  void'(ring_send(1'b0, ADDR_STRENGTH, 0));
+  wait_ring_idle();
+
+  // busy window, counted from the last request that was not busy
+  ring_gap(BUSY_SPACING);
+  void'(ring_send(1'b1, ADDR_STRENGTH, 16'h0111));
+  void'(ring_send(1'b1, ADDR_STRENGTH, 16'h0222, 1'b1));
+  ring_gap(BUSY_SPACING);
+  void'(ring_send(1'b1, ADDR_STRENGTH, 16'h0333));
+  ring_gap(6);
+  void'(ring_send(1'b0, ADDR_STRENGTH, 0, 1'b1));
+  ring_gap(BUSY_SPACING);
+  void'(ring_send(1'b1, ADDR_STRENGTH, 16'h0444));
+  ring_gap(2);
+  void'(ring_send(1'b1, ADDR_STRENGTH, 16'h0555, 1'b1));
+  ring_gap(2);
+  void'(ring_send(1'b0, ADDR_STRENGTH, 0, 1'b1));
+  wait_ring_idle();
+  expect_read(ADDR_STRENGTH, STATUS_DONE, 16'h0444);
+
+  // pass-through traffic
+  ring_gap(BUSY_SPACING);
+  for (int node = 0; node < 16; node++) begin
+    if (node == RING_NODE) continue;
+    ring_pass(request_header(node % 2 == 0 ? FLIT_WRITE : FLIT_READ, node, node));
+    ring_pass(16'(ADDR_STRENGTH));
+    ring_pass(16'(next_random(STREAM_RING)));
+  end
+  ring_pass(request_header(FLIT_RESPONSE, RING_NODE, 1));
+  ring_pass(16'(ADDR_STRENGTH));
+  ring_pass(16'h0FFF);
+  ring_gap(1);
+  ring_pass(request_header(2'b00, RING_NODE, 2));
+  ring_pass(16'(ADDR_STRENGTH));
+  ring_pass(16'h0FFF);
+  ring_gap(1);
+  ring_pass(request_header(FLIT_WRITE, RING_NODE, 3));
+  ring_gap(1);
+  ring_pass(request_header(FLIT_WRITE, RING_NODE, 4));
+  ring_pass(16'(ADDR_STRENGTH));
+  ring_gap(BUSY_SPACING);
+  void'(ring_send(1'b0, ADDR_STRENGTH, 0));
+  ring_pass(request_header(FLIT_WRITE, 3, 5));
+  ring_pass(16'(ADDR_STRENGTH));
+  ring_pass(16'h0FFF);
+  wait_ring_idle();
+  expect_read(ADDR_STRENGTH, STATUS_DONE, 16'h0444);
+
+  // commit rule
+  commit(STATUS_REFUSED);
+  send_table_entry(0, 0, 32'h0102_0304);
+  wait_ring_idle();
+  commit(STATUS_REFUSED);
+  send_table_entry(2, 0, 32'h0506_0708);
+  wait_ring_idle();
+  commit(STATUS_REFUSED);
+  send_table_entry(1, 0, 32'h090A_0B0C);
+  wait_ring_idle();
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  expect_write(ADDR_CONTROL, 0, STATUS_DONE);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  commit();
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11101);
+  commit();
+
+  // refusals in flight
+  write_config(settings, 4);
+  send_picture(new_picture(1, 64), ENABLE_RANDOM);
+  wait_traffic_done();
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  commit();
+  send_picture(new_picture(1, 128), ENABLE_ALL);
+  wait_beats(2800);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11110);
+  expect_write(ADDR_STRENGTH, 16'h0FFF, STATUS_REFUSED);
+  expect_write(sao_address(0, 0, 1), 16'h1F1F, STATUS_REFUSED);
+  expect_write(classifier_address(0), 16'h1FFF, STATUS_REFUSED);
+  expect_write(table_address(0, 0, 0), 16'h7F7F, STATUS_REFUSED);
+  expect_write(table_address(0, 0, 1), 16'h7F7F, STATUS_REFUSED);
+  expect_write(ADDR_CONTROL, 1, STATUS_REFUSED);
+  expect_read(ADDR_STRENGTH, STATUS_DONE, settings.strength);
+
+  // picture-start word queued in flight
+  send_picture(new_picture(1, 16), ENABLE_ALL);
+  while (model.picture_active() || core_events.size() > 0) @(negedge clk);
+  wait_cycles(500);
+  if (beat_fifo.size() != 64 * 8) fail("picture started without a commit");
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  commit();
+  wait_traffic_done();
+
+  // a write on each cycle around the taking of a picture-start word
+  first_done = -1;
+  for (int offset = 0; offset <= 160; offset += 8) begin
+    r8_point(offset, status);
+    if (status == STATUS_DONE && first_done < 0) first_done = offset;
+  end
+  if (first_done < 0) fail("no write before a picture start was applied");
+  first_done = first_done < 10 ? 10 : first_done;
+  last_refused = -1;
+  for (int offset = first_done - 10; offset <= first_done + 2; offset++) begin
+    r8_point(offset, status);
+    if (status == STATUS_REFUSED) last_refused = offset;
+  end
+  if (last_refused < 0) fail("no write around a picture start was refused");
+  $display("writes with the picture-start word released %0d cycles after their header or later were applied",
+           last_refused + 1);
+endtask
+
+task automatic run_picture_edges();
+  config_t settings = random_config(3, 3, 4, 0, 2);
+  write_config(settings, 4);
+
+  // high contrast where the last group row reloads, full and short CTUs
+  commit();
+  send_picture(new_picture(2, 136, STYLE_NATURAL, 1'b1), ENABLE_ALL);
+  wait_traffic_done();
+  commit();
+  send_picture(new_picture(1, 184, STYLE_HIGH_CONTRAST, 1'b1), ENABLE_ALL);
+  wait_traffic_done();
+endtask
+
+task automatic run_column_59();
+  config_t settings = random_config(2, 2, 4);
+  write_config(settings, 4);
+  commit();
+  send_picture(new_picture(60, 16), ENABLE_RANDOM);
+  wait_traffic_done();
+endtask
+
+// every table entry, with classes wider than eight bits
+task automatic run_full_tables();
+  config_t settings = random_config(11, 9, 4);
+  write_config(settings, 4);
+  commit();
+  send_picture(new_picture(1, 128), ENABLE_RANDOM);
+  wait_traffic_done();
+endtask
