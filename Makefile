@@ -7,6 +7,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench
 
 include tools/tools.mk
 -include flow/backend.mk
+-include flow/checks.mk
 
 STAMP := scripts/stamp.sh
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc constraints/ilf.sdc tools/tools.mk
@@ -81,3 +82,4 @@ test:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
+	$(MAKE) check-reset-x check-slvt check-gated check-cases

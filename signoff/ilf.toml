@@ -1,6 +1,12 @@
 include = ["signoff/ilf.limits.toml", "signoff/ilf_power.toml"]
 design = "design.json"
 
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/ilf/1_synth.v"
 def = "build/ilf/6_final.def"

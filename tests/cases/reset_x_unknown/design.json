@@ -1,0 +1,5 @@
+{
+  "top": "ilf",
+  "files": ["ilf.sv"],
+  "inc": []
+}
