@@ -7,3 +7,4 @@ run_layout = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 # four-state simulation of the top $(1) from the file list that follows
 simulate_rtl = poppy sim --threads $(THREADS) --top $(1) -f
 simulate_netlist = poppy sim --threads $(THREADS) -nospecify --top $(1) -f
+simulate_gates = poppy sim -nospecify --top scan_shift_tb -f
