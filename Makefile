@@ -6,11 +6,12 @@ FLOW_TARGET ?= place
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
 include tools/tools.mk
--include flow/backend.mk
--include flow/checks.mk
 
 STAMP := scripts/stamp.sh
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc constraints/ilf.sdc tools/tools.mk
+
+-include flow/backend.mk
+-include flow/checks.mk
 
 .PHONY: synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
 
@@ -81,5 +82,5 @@ test:
 	$(MAKE) $(FLOW_TARGET)
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-case
+	$(MAKE) check-floorplan-case scan-sim-case
 	$(MAKE) check-reset-x check-slvt check-gated check-cases

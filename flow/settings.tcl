@@ -18,6 +18,15 @@ foreach flavor {LVT RVT SLVT} {
   }
 }
 lappend slow_libs $library_dir/$line_buffer_master.lib $library_dir/$offset_master.lib
+set fast_libs {}
+foreach flavor {LVT RVT SLVT} {
+  lappend fast_libs $library_dir/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $library_dir/asap7sc7p5t_${group}_${flavor}_FF_nldm_2*.lib.gz]
+  }
+}
+lappend fast_libs $library_dir/$line_buffer_master.lib $library_dir/$offset_master.lib
+set extraction_rules $platform/rcx_patterns.rules
 set flow_sdc constraints/ilf_flow.sdc
 
 # cells kept out of repair
@@ -60,3 +69,24 @@ set strap_cut_pitch 0.114
 # placement
 set place_density 0.70
 set setup_margin 10
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_cluster_size 30
+set clock_cluster_diameter 50
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set diode_master ""
+
+# finishing
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${master}_ASAP7_75t_${flavor}
+  }
+}

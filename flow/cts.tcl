@@ -1,0 +1,129 @@
+source flow/common.tcl
+
+# placed design at both corners
+define_corners ss ff
+foreach library $slow_libs {
+  read_liberty -corner ss $library
+}
+foreach library $fast_libs {
+  read_liberty -corner ff $library
+}
+read_db $build/3_place.odb
+read_sdc $flow_sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# the platform rates clock wires at 51 ohm/um, far above the M5 that they use
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The tree builder puts SRAMs on a macro tree of their own that arrives far
+# from the registers, so their clock pins leave the net here and join a leaf
+# of the register tree once it is built.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] SRAM clock pins held off the tree"
+
+# register tree
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+# returns the nets below a net, through clock buffers alone, that reach registers
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    if {[llength $cell] > 0 && [get_property [lindex $cell 0] is_buffer]} {
+      set leaves [concat $leaves [clock_leaf_nets [[$inst getFirstOutput] getNet]]]
+    } elseif {[$iterm isClocked]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc net_driver_distance {net x y} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1e12
+  }
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} {
+    lassign [[$driver getInst] getLocation] dx dy
+  }
+  expr {abs($dx - $x) + abs($dy - $y)}
+}
+
+# SRAM clock pins on the nearest leaf
+foreach item $macro_clock_pins {
+  lassign $item iterm root
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best $root
+  set best_distance 1e12
+  foreach leaf [clock_leaf_nets $root] {
+    set distance [net_driver_distance $leaf $x $y]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    puts [format "clock tree: mean arrival of %s %.1f ps at ss" [get_name $clock] [mean_clock_arrival [get_name $clock] ss]]
+  }
+}
+
+# setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $build/4_cts_slack.rpt
+report_worst_slack -min >> $build/4_cts_slack.rpt
+report_tns >> $build/4_cts_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_cts_slack.rpt
+report_clock_skew -setup > $build/4_cts_skew.rpt
+report_clock_skew -hold >> $build/4_cts_skew.rpt
+
+save_checkpoint 4_cts

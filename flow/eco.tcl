@@ -1,0 +1,101 @@
+source flow/common.tcl
+
+# routed design at both corners
+define_corners ss ff
+foreach library $slow_libs {
+  read_liberty -corner ss $library
+}
+foreach library $fast_libs {
+  read_liberty -corner ff $library
+}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# extraction drops the router's patches, so the database is written before it
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  list [worst_slack -max] [worst_slack -min]
+}
+
+lassign [extracted_timing $build/5_eco_before.spef] setup hold
+puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: nothing to repair"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+} else {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+
+  # cells as routed
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # repair on the extracted wires
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of every net whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  if {$drc_count > 0} {
+    save_checkpoint 5_eco_failed
+    error "$drc_count routing violations after the repair, see $build/5_eco_drc.rpt"
+  }
+  save_checkpoint 5_eco
+
+  lassign [extracted_timing $build/5_eco_after.spef] setup hold
+  puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps after the repair" $setup $hold]
+}
