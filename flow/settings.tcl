@@ -60,10 +60,14 @@ set south_pin_pitch_max 2.0
 
 # power grid
 set rail_width 0.018
+set rail_strap_layer M5
+set rail_strap_width 0.12
+set rail_strap_pitch 2.976
+set rail_strap_offset 1.5
 set strap_layers {M8 M9}
 set strap_width 1.6
-set strap_pitch 12.5
-set strap_offset 3.125
+set strap_pitch 10.0
+set strap_offset 2.5
 set strap_cut_pitch 0.114
 
 # placement
