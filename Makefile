@@ -2,7 +2,7 @@ THREADS ?= 8
 BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_TARGET ?= place
+FLOW_TARGET ?= final
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
 include tools/tools.mk
@@ -13,7 +13,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc cons
 -include flow/backend.mk
 -include flow/checks.mk
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
+.PHONY: picture synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_4_pdn.odb
@@ -84,3 +84,10 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case scan-sim-case
 	$(MAKE) check-reset-x check-slvt check-gated check-cases
+
+# layout picture for the README, coloured by unit
+LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+picture: $(BUILD)/6_final.def
+	LAYOUT_WIDTH=300 $(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png $(LAYOUT_LEFS)

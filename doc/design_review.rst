@@ -24,7 +24,7 @@ requirement was eased.
    * - R2
      - A registered ``out_ready`` either shows a taken beat again or moves on in a cycle where ready was low. The only safe use of it is one beat every second cycle, 8,192 cycles a CTU against 4,300.
      - high
-     - ``out_ready`` drives the load enables of the output register and of a one-entry skid register directly. A registered copy serves only the FIFO credits.
+     - ``out_ready`` drives the load enables of the output register and of the FIFO behind it directly, so a beat moves only in a cycle where ready is high. The FIFO fills only under back-pressure and its credits stop the input.
      - testbench run ``test=stalls`` with one-cycle ``out_ready`` pulses and long low stretches, no beat repeated or lost, and the ``out_ready`` port path in the timing reports
    * - R3
      - At the final beat of a CTU the sixth window reaches the merge register at cycle 10, and a FIFO register in front of ``out_data`` makes it 11.

@@ -203,7 +203,7 @@ requests at the first three edges after a reset  ignored and not passed on
 Scan
 ====
 
-``scan_en`` is 0 in functional mode. In scan shift both clocks run at 10 ns,
+``scan_en`` and ``scan_in`` are held low in functional mode. In scan shift both clocks run at 10 ns,
 ``scan_en`` is 1, and the eight chains shift from ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``. SRAM
 enables are held off while ``scan_en`` is high. In the RTL ``scan_out`` is tied

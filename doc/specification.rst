@@ -232,8 +232,9 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low
 and are sampled on rising edges of their own clock. Each is held low for at
 least 5 cycles of ``ring_clk`` (50 ns, which is 75 cycles of ``clk``), with
-both clocks running. Each domain sees the other's reset through a synchronizer
-of its own.
+both clocks running. The core sees the ring reset through a synchronizer of
+its own. The ring node needs no copy of the core reset, because the core answers
+every request during its reset as refused.
 
 Core reset alone empties the input register, the parameter queue, the lanes,
 the output register and FIFO, and the CTU and picture state. It clears every

@@ -131,3 +131,9 @@ reason = "four-phase acknowledge, synchronized by u_ring_node.u_acknowledge_sync
 scheme = "qualified"
 from = ["u_ring_config.u_ring_node.request_address", "u_ring_config.u_ring_node.request_data", "u_ring_config.u_config.response_status"]
 reason = "address and data are held while the request is high, and the status while the acknowledge is high"
+
+# the parameter word's reserved bits and the QP bits below the band are part of the interface
+[[allow]]
+what = "unread_input"
+names = ["par_data[0]", "par_data[1]", "par_data[2]", "par_data[44]", "par_data[45]", "par_data[46]", "par_data[47]", "par_data[48]", "par_data[49]", "par_data[50]", "par_data[51]", "par_data[52]", "par_data[53]", "par_data[54]", "par_data[55]", "par_data[56]", "par_data[57]", "par_data[58]", "par_data[59]", "par_data[60]", "par_data[61]", "par_data[62]", "par_data[63]"]
+reason = "the bilateral weights use only the QP band (QP >> 3), and bits 63:44 of the parameter word are reserved"

@@ -1,0 +1,271 @@
+========
+Clocking
+========
+
+The block has two clocks. ``clk`` runs the whole core at 1.5 GHz, and
+``ring_clk`` runs only the ring node and its side of the configuration
+crossing at 100 MHz. The two are asynchronous. Each has its own reset, and the
+only paths between the domains are the four-phase handshake of a ring request
+and the reset synchronizers.
+
+Clocks and modes
+================
+
+Constraints are written in ps, one file for each mode, and each mode sources
+``constraints/ilf.sdc``.
+
+====== ======================== =========== ============= ===========
+mode   file                     ``clk``     ``ring_clk``  ``scan_en``
+====== ======================== =========== ============= ===========
+func   ``ilf_func.sdc``         666.67 ps   10,000 ps     0
+shift  ``ilf_shift.sdc``        10,000 ps   10,000 ps     1
+flow   ``ilf_flow.sdc``         666.67 ps   10,000 ps     free
+====== ======================== =========== ============= ===========
+
+The flow mode is used by synthesis and layout only. It leaves ``scan_en`` and
+``scan_in`` free, so the scan paths are timed against the core clock and their
+hold is repaired together with the functional paths. Sign-off times func and
+shift.
+
+Both clocks carry 20 ps of setup and 8 ps of hold uncertainty in all modes.
+
+Corners and derates
+===================
+
+====================== ====================================================
+item                   value
+====================== ====================================================
+setup                  SS, 0.63 V, 100 C
+hold                   SS and FF
+cells and nets         0.95 early, 1.05 late
+SRAM macros            0.90 early, 1.10 late
+====================== ====================================================
+
+The SRAMs have only a typical timing view and take twice the cell derate.
+Every path through an SRAM is an estimate until a slow and a fast view exist. Synthesis and placement time the SS corner only. Hold at SS and FF is
+timed and repaired from the clock tree onwards, and no recorded run has
+reached that stage yet.
+
+Port budgets
+============
+
+The external delays are the specification's. The time left inside the block
+is the period less the external delay and the 20 ps setup uncertainty, before
+the setup time or clock-to-output of the port register and the 5% derate.
+
+======================================= ===== ====== ============= ===========
+ports                                   dir   mode   delay (max)   inside
+======================================= ===== ====== ============= ===========
+``in_valid``, ``in_data``               in    func   267 ps        379.67 ps
+``in_ready``                            out   func   267 ps        379.67 ps
+``par_valid``, ``par_data``             in    func   367 ps        279.67 ps
+``par_ready``                           out   func   367 ps        279.67 ps
+``out_valid``, ``out_data``             out   func   300 ps        346.67 ps
+``out_ready``                           in    func   300 ps        346.67 ps
+``ring_in_valid``, ``ring_in_data``     in    both   4,000 ps      5,980 ps
+``ring_out_valid``, ``ring_out_data``   out   both   4,000 ps      5,980 ps
+``scan_in``                             in    shift  4,000 ps      5,980 ps
+``scan_out``                            out   shift  4,000 ps      5,980 ps
+======================================= ===== ====== ============= ===========
+
+The minimum delay is 0 on every port, so hold at a port register is checked
+against the clock alone. The wide interfaces keep their functional delays in
+shift, where the 10 ns clock leaves them ample time. Inputs are driven by a
+``BUFx2_ASAP7_75t_R``. The stream outputs carry 5 fF, and the ring and scan
+outputs 10 fF.
+
+Every input of a wide interface lands in a register at the west edge, and
+``in_ready``, ``par_ready``, ``out_valid`` and ``out_data`` come straight from
+registers. The exception is ``out_ready``, which drives the load enables of
+the output register and the FIFO directly, because a registered ready would
+repeat or drop a beat (design review R2). It has 346.67 ps to reach the enable
+pins of those clock gates and flip-flops. A registered copy of it returns the
+FIFO credits to the sequencer.
+
+The delays are taken from the register whose clock arrival is closest to the
+mean arrival of its clock, through the sign-off command's SDC procedures that
+``constraints/ilf.sdc`` sources. The insertion delay of the clock tree
+therefore does not count against a budget. Before the tree is built the clocks are ideal and
+the reference is the clock port. The constraints are read again after the
+tree is built so that the reference follows it.
+
+Timing exceptions
+=================
+
+There is no exception inside one clock. Every exception is listed here with
+its reason.
+
+========================================= ======= ==========================================
+exception                                 modes   reason
+========================================= ======= ==========================================
+``set_case_analysis 0`` on ``scan_en``    func    the scan multiplexers select the data
+                                                  inputs
+``set_case_analysis 1`` on ``scan_en``    shift   every flip-flop takes its scan input
+``set_case_analysis 0`` on ``scan_in``    func    with ``scan_en`` low no register reads
+                                                  ``scan_in``, and it is held low
+false path to ``scan_out``                func    ``scan_out`` only shows the last
+                                                  flip-flop of a chain, which nothing
+                                                  outside samples
+max delay 666.67 ps from ``rst_n`` and    all     each reset is asynchronous and enters a
+``ring_rst_n``, no hold check                     three-stage synchronizer
+max delay 666.67 ps from ``ring_clk`` to  all     each crossing path ends in a two-stage
+``clk`` and back, no hold check                   synchronizer or carries data held by the
+                                                  four-phase handshake
+========================================= ======= ==========================================
+
+The bounds ignore clock latency and stay at 666.67 ps in shift, where the core
+clock is 10 ns. One core period is enough for the held request and answer.
+The core loads the held address and data at least two ``clk`` periods after
+the request reaches its synchronizer, and the ring node loads the answer at
+least two ``ring_clk`` periods after the acknowledge reaches its own.
+
+Sign-off's crossing check reads the same schemes from ``signoff/ilf.toml``: a
+reset scheme for both resets in func, a synchronizer for request and
+acknowledge, and a qualified scheme for the held address, data and answer
+status.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each passes a
+three-stage synchronizer of flip-flops in the domain that uses it and then
+acts synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset.
+
+====================== ====================== ============ ====================================
+synchronizer           input                  clock        resets
+====================== ====================== ============ ====================================
+``u_core_reset``       ``rst_n``              ``clk``      the core: streams, sequencer,
+                                                           lanes, output, configuration
+                                                           registers and commit state
+``u_ring_reset``       ``ring_rst_n``         ``ring_clk`` the ring node and the ring side of
+                                                           the crossing
+``u_ring_reset_core``  ``ring_rst_n``         ``clk``      the core side of the crossing
+====================== ====================== ============ ====================================
+
+The core side of the handshake is reset by the ring reset, not by the core
+reset. It keeps running through a core reset and answers each request as
+refused from the core's reset state, so the ring is always answered. The ring
+domain has no copy of the core reset because it does not need one.
+
+``in_ready``, ``par_ready`` and ``out_valid`` fall at the edge at which the
+core reset takes effect, and ``ring_out_valid`` at the edge at which the ring
+reset takes effect, so no port accepts or offers a transfer while the logic
+behind it is in reset.
+
+A reset takes effect at the third rising edge that samples it low and ends at
+the third that samples it high. The minimum lengths are the specification's.
+Both clocks must run while either reset is low.
+
+Ring and core crossing
+======================
+
+A ring write or read for this node crosses as one four-phase request and
+acknowledge. The steps below count from the ``ring_clk`` edge E0 at which the
+node takes the data flit of a request.
+
+#. At E0 the node raises ``request`` and loads the address, data and
+   direction into ring-domain registers, which hold them while ``request`` is
+   high.
+#. ``u_config.u_request_sync`` passes ``request`` to the core in two ``clk``
+   stages. In the first cycle that it is seen, the core loads the held request
+   into its own registers.
+#. In the next cycle the core decides from its own state. During a core
+   reset all requests are refused. Otherwise an address with no register of
+   that kind is answered unmapped, and a write is refused while a picture is
+   in flight or starts in that cycle, or when it commits before all three
+   offset tables have been written. Any other write is applied in that cycle, and a
+   read returns the register. At the next edge the status and read data are
+   loaded into the answer register and ``acknowledge`` rises. Both are held
+   while ``acknowledge`` is high.
+#. ``u_ring_node.u_acknowledge_sync`` passes ``acknowledge`` to the ring
+   domain in two ``ring_clk`` stages. The node then loads the answer and drops
+   ``request``.
+#. The core sees ``request`` low and drops ``acknowledge``, and the node sees
+   it low two ``ring_clk`` edges later.
+
+The response header is written into the node's last stage at E5, as it
+leaves, so the answer must be loaded by E4 and ``acknowledge`` must reach the
+first stage of its synchronizer by E2. The core raises ``acknowledge`` about
+four ``clk`` cycles after ``request`` arrives, which is under 3.4 ns. The
+answer is therefore loaded at E3 with one ring cycle to spare. The handshake returns to
+idle by about E5, inside the 10-cycle spacing below which a second request for
+this node is answered busy.
+
+Clock gating
+============
+
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``ilf_clock_gate``
+wrapper, with ``SE`` on ``scan_en``, and all gated clocks run in shift.
+Synthesis infers more gates of the same cell on register enables of four bits
+or more. These come with ``SE`` tied low, and the scan swap after the
+floorplan connects them to ``scan_en``.
+
+======================================= ============= ==================================
+gate                                    count         enable
+======================================= ============= ==================================
+lane                                    1 a lane      a window in any of the lane's
+                                                      three stages
+bilateral, SAO and CC-SAO filter, below 3 a lane      the filter is active for the CTU
+the lane gate
+lane context                            1 a lane      CTU change-over or reset
+window registers                        1 a lane      window load
+row storage and column buffer entries   1 an entry    write of that entry
+input register, parameter queue         1 each        a transfer
+line-buffer requests and read data      1 a register  its load
+output FIFO entries, output register    1 an entry    push, or load of the output
+configuration registers                 1 a register  write or reset
+crossing, both sides                    1 a register  a new request, an answer
+ring node stages                        1 a stage     a flit in the stage
+======================================= ============= ==================================
+
+A filter is disabled for a CTU when its enable in the parameter word is clear.
+A bilateral filter of strength 0 and an SAO filter of type off count as
+disabled too. The clock of a disabled filter is stopped, its registers hold,
+its logic does not toggle, and its offset enters the sum as zero. The
+flip-flops left ungated are the handshakes, synchronizers, stage valids, FIFO
+pointers and counters, and the sequencer state. The share of gated flip-flops has not
+been measured yet (see Verification).
+
+Scan
+====
+
+Full scan uses eight chains, and no chain crosses a clock domain.
+
+======== ============ ========================= ===============================
+chain    clock        ports                     flip-flops
+======== ============ ========================= ===============================
+0 to 6   ``clk``      ``scan_in[0:6]``,         the core, in seven strips of
+                      ``scan_out[0:6]``         nearly equal length
+7        ``ring_clk`` ``scan_in[7]``,           the ring node and the ring-side
+                      ``scan_out[7]``           synchronizers
+======== ============ ========================= ===============================
+
+Synthesis uses only flip-flops that have a scan twin in ASAP7, and the
+floorplan stage swaps each for its twin. The chains are stitched after the
+first global placement by location, in strips from west to east. The stages of
+each synchronizer are kept together in their order, so a chain never ends on a
+first stage. The chain order is written to ``build/ilf/scan_chains.txt`` for
+the shift simulation.
+
+In shift both clocks run at 10 ns and ``scan_en`` is held at 1. The SRAM
+enables are held low while ``scan_en`` is high, and shifting does not read or
+write a memory. In shift each synchronizer stage takes the chain, and the raw
+resets reach no register.
+
+Clock tree
+==========
+
+The tree is built from LVT buffers, a ``BUFx16f_ASAP7_75t_L`` at the root
+and ``BUFx12`` and ``BUFx12f`` below it, with a skew bound of 25 ps and
+clusters of at most 30 sinks within 50 um. The SRAM clock pins are taken off
+the clock net before the tree is built and joined to the nearest leaf of the
+register tree afterwards. A separate tree for the macros would arrive far from
+the registers that launch and capture the SRAM paths. Clock wires are
+estimated on M5, because the kit's default clock wire resistance is far above
+that of the layers the clock uses. Setup and hold are then repaired with a
+margin of 10 ps each.
+
+No run with a built tree is recorded yet, and runs r01 and r02 used ideal
+clocks. Skew, insertion delay and the mean arrival that the port delays refer
+to are open, and so is hold at both corners.

@@ -1,0 +1,247 @@
+=========
+Floorplan
+=========
+
+The block is a 2:1 rectangle with its long side on the west, where all three
+wide interfaces enter and leave. Data enters at the west edge, gets its window
+on the west side, runs east through the six lanes to their CC-SAO offset SRAMs
+and comes back west to the output register, which does the merge and the clip
+next to the ``out_`` pins. The ten line-buffer SRAMs stand in two banks along
+the north and south edges, east of a strip that is kept for the logic at the
+pins. The ring node and the scan ports sit on the south edge, west of the
+chroma bank.
+
+The floorplan is built by ``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pins.tcl`` and ``flow/pdn.tcl`` from the values in
+``flow/settings.tcl``. Each script finds its objects by query and uses no
+fixed coordinates. The figures below are
+those of runs r01 and r02 (see ``runs/``) unless a derivation is given.
+
+Outline
+=======
+
+The outline is derived from the synthesized area at 63% utilization and an
+aspect ratio of 2. Flip-flops are counted as the scan flip-flops that replace
+them after the floorplan, because the swap happens inside the outline.
+
+====================================================== ==============
+item                                                   value
+====================================================== ==============
+standard cells after synthesis (r01)                   13,269 um2
+standard cells with scan flip-flops (r01)              15,809 um2
+line-buffer SRAMs, 10 x 16.72 x 84 um                  14,045 um2
+offset SRAMs, 6 x 8.36 x 42 um                         2,107 um2
+cells and SRAMs                                        31,961 um2
+core at 63%                                            50,732 um2
+die, width rounded up to a multiple of 0.27 um         162.54 x 325.08 um
+core, 2.16 um inside the die on each side              158.22 x 320.76 um
+core area                                              50,751 um2
+====================================================== ==============
+
+The SRAM sizes are those of the kit's LEF abstracts. Scan growth is 2,540 um2,
+19% of the synthesized cell area, for 30,115 registers. The first estimate was
+13,230 um2 of cells with scan (design review R7), and the outline has grown
+from the 153 x 305 um first assumed. The die width is a multiple of 0.27 um so
+that the core holds whole sites and rows.
+
+The first placement (r02) reached 64.4% utilization after repair. The
+floorplan check holds the setting at 63% and the placed share to at most 72%.
+Until RTL freeze the outline follows each synthesis. At RTL freeze it is fixed
+together with the pin order.
+
+Note that 63% counts the SRAMs as fully used. The standard cells alone fill
+15,809 of the 34,599 um2 that the SRAMs leave free, which is 46%.
+
+Macro placement
+===============
+
+================== ===== ================================ ===================== ==================
+macros             count place                            orientation, W to E   pins face
+================== ===== ================================ ===================== ==================
+luma line buffer   5     row on the north edge, flush     R0 MY R0 MY R0        west strip or a
+                         with the east edge                                     common channel
+chroma line buffer 5     row on the south edge, flush     R0 MY R0 MY R0        west strip or a
+                         with the east edge                                     common channel
+CC-SAO offsets     6     two columns of three on the      R0                    west
+                         east edge of the middle band
+================== ===== ================================ ===================== ==================
+
+The line-buffer SRAMs have their pins on the left edge in R0 (M4). The west
+macro of each bank faces the west strip, and the other four pair up as MY and
+R0 across a common 10 um pin channel, with their backs 2 um apart. The bank is
+5 x 16.72 + 2 x 10 + 2 x 2 = 107.6 um wide, which leaves a west strip of
+158.22 - 107.6 = 50.62 um beside each bank. Between the banks the middle band
+is 320.76 - 2 x 84 = 152.76 um high.
+
+The line buffer is written and read in a few percent of the cycles, and the
+banks can stand away from the pins. Its long wires get register stages in the
+line-buffer bank logic and never sit on the latency path.
+
+Offset copy k serves lane k and is placed in row k/2 from the north, with
+even copies in the west column and odd copies in the east column. Lanes 0 to 3 are
+the luma lanes and lanes 4 and 5 the Cb and Cr lanes, and the chroma tables
+sit in the south row. The two columns are 2 x 8.36 + 10 = 26.72 um wide together.
+The four vertical gaps above, between and below the three rows are each
+(152.76 - 3 x 42) / 4 = 6.69 um.
+
+Channels and halos
+==================
+
+========================== ========= ===============================================
+item                       value     purpose
+========================== ========= ===============================================
+halo round every SRAM      1.0 um    no cells against a macro edge
+pin channel                10.0 um   tracks for the pins of two facing SRAMs
+back gap                   2.0 um    between the backs of two SRAMs in a bank
+shortest row piece         12.0 um   narrower pieces are removed
+tap distance               25 um     well taps in every row
+========================== ========= ===============================================
+
+Row pieces narrower than 12 um are removed, so the pin channels and back gaps
+hold no cells and keep their tracks for the SRAM pins. The 6.69 um gaps between
+the stacked offset SRAMs are not cut by rows and can hold cells.
+
+Pins
+====
+
+The pin order is ``constraints/pin_order.txt``, which lists each edge in order
+and is frozen with the RTL. ``flow/pins.tcl`` places the pins in that order and
+the floorplan check compares the placed order with the file.
+
+====== ===== ====== ================================================================
+edge   pins  layer  order
+====== ===== ====== ================================================================
+west   192   M4     north to south: ``in_valid``, ``in_ready``, ``in_data[0:59]``,
+                    ``clk``, ``rst_n``, ``par_valid``, ``par_ready``,
+                    ``par_data[0:63]``, ``out_valid``, ``out_ready``,
+                    ``out_data[0:59]``
+south  53    M5     west to east: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                    ``ring_in_data[0:15]``, ``ring_out_valid``,
+                    ``ring_out_data[0:15]``, ``scan_en``, ``scan_in[0:7]``,
+                    ``scan_out[0:7]``
+====== ===== ====== ================================================================
+
+The west pins are spread over the whole core height on the 0.048 um track
+grid. The pitch is the largest whole number of tracks that fits, which is 34
+tracks (1.632 um) for 320.76 um and 192 pins, and the group is centred. The
+south pins run east from the core's west edge to 10 um short of the chroma
+bank, at no more than 2 um pitch. With the r01 outline that strip is 40.62 um,
+so the pitch is 15 tracks (0.72 um) and the 53 pins take 38.2 um.
+
+The north and east edges carry no signal pins.
+
+Regions
+=======
+
+================================================== =============================================
+logic                                              place
+================================================== =============================================
+I/O registers, parameter queue, sequencer          next to their pins on the west edge
+output register and FIFO, merge and clip           next to the ``out_`` pins
+window unit (row storage, column buffer, window    the whole west side, beside both banks and in
+registers, line-buffer staging)                    the west of the middle band
+six lanes                                          horizontal stripes in the east of the middle
+                                                   band, each running east to its offset SRAM
+ring node and configuration                        south edge, west of the chroma bank
+================================================== =============================================
+
+The window unit takes the whole west side because the row storage and column
+buffer alone need about 7,800 um2 before routing, too dense for the west half
+of the middle band (design review R6). The west strip gives 2 x 50.62 x 84 = 8,504 um2
+beside the banks, and the middle band 158.22 x 152.76 = 24,170 um2, of which
+the offset columns take 26.72 x 152.76 = 4,082 um2.
+
+No region or fence is set in the flow today. Global placement is timing driven
+at a target density of 0.70 and puts the units where their connections pull
+them. The density and congestion maps of a placement have not been recorded,
+and whether the window unit and lanes land as intended is open. The round trip
+through the lanes has its cost in run r02, where the merge from the east lanes
+to the output register on the west edge is among the three worst path groups
+(14 cells).
+
+Power grid
+==========
+
+============ ============================ ========= ========== ========================
+layer        use                          width     pitch      extent
+============ ============================ ========= ========== ========================
+M1, M2       VDD and VSS rails            0.018 um  row        every row
+M5           VDD and VSS rail straps      0.12 um   2.976 um   the whole core
+M8           VDD and VSS straps           1.6 um    10 um      the whole core
+M9           VDD and VSS straps, pins     1.6 um    10 um      the whole core
+============ ============================ ========= ========== ========================
+
+The pitch is that of one net. On M8 and M9 a VDD and a VSS strap alternate
+every 5 um with 3.4 um between them, starting 2.5 um from the core edge, and
+the M9 straps are the block's supply pins. The rails reach M8 through the
+narrow M5 straps, with via stacks from M2 to M5 and from M5 to M8, and M8
+joins M9 with cuts at 0.114 um pitch. Over each SRAM an M5 grid of the same
+straps crosses the macro's M4 supply pins and joins the M8 straps above.
+
+The M5 straps are needed because M8 runs parallel to the M2 rails. A stack
+from a rail would have to pass through the M8 straps of the grid, and the grid
+generator places no via through a layer of its own grid, so M8 over the rows
+could not be joined to the rails directly. The M5 straps are the one
+departure from supply wiring on M1, M2, M8 and M9. With a VDD and a VSS strap
+of 0.12 um in every 2.976 um they cover about 8% of M5, which the signal
+router loses. The M8 and M9 straps meet design review R5, which asks for
+straps of 1.6 um or wider at most 30 um apart.
+
+Supply sources
+--------------
+
+The block is fed from bumps above it. Each rail has a 16 um pad every 50 um in
+both directions, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from
+the die's lower-left corner and VSS pads offset by 25 um in x and y.
+``scripts/power_sources.py`` models each pad as points 4 um apart along the M9
+straps of its net that lie under it, and writes them into
+``signoff/ilf_power.toml`` (``make power-sources``). With the r01 outline 28
+VDD pads and 18 VSS pads lie over straps of their net. Two straps of a net
+pass under each pad, with four points on each, except under the seven VDD
+pads on the east edge, which catch one strap.
+
+IR budget
+---------
+
+================================================ ==================
+item                                             value
+================================================ ==================
+line-buffer SRAMs, 10 x 3.0 mW (estimate)        30.0 mW
+offset SRAMs, 6 x 1.2 mW (estimate)              7.2 mW
+standard cells at full load (planning estimate)  about 100 mW
+total                                            about 137 mW
+current per rail at 0.7 V                        196 mA
+power density over 0.0508 mm2                    2.7 W/mm2
+current per VDD pad, 28 pads                     7.0 mA
+current per VSS pad, 18 pads                     10.9 mA
+limit, 3% of 0.7 V                               21 mV
+================================================ ==================
+
+The SRAM figures are the specification's estimates. The standard-cell figure
+is the planning estimate used in design review R5 and will be replaced by the
+power of the routed design. The review found that one source point per bump
+scales to about 5% at 3.05 W/mm2. At the 2.7 W/mm2 of the r01 outline the same
+scaling gives about 4.4%, which is why each pad is modelled by points along a
+strap. No IR run is recorded yet, and the margin against 3% is open.
+
+The 3% holds for the drop inside the block, from the source points down to the
+cells. The drop in the bumps and the package is the chip's, and the two add
+(see Integration).
+
+Routing layers
+==============
+
+========= =========================================================
+layer     use
+========= =========================================================
+M1        cell pins and rails
+M2 to M7  signal routing
+M4 to M7  clock routing
+M4        west pins and SRAM pins
+M5        south pins, narrow rail straps
+M8, M9    supply straps only
+========= =========================================================
+
+The top signal layer is M7 and the top supply layer M9, as the specification's
+limits state. The floorplan check fails a design with a signal pin above M7 or
+a supply wire outside M1, M2, M8 and M9.

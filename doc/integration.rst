@@ -1,0 +1,158 @@
+===========
+Integration
+===========
+
+``ilf`` is one flat hard macro with its sixteen SRAMs inside. It sits between
+the deblocking filter and the adaptive loop filter, takes its parameter words
+from the parser and its configuration from the ring. The three wide interfaces
+are on the west edge, the ring and scan ports on the south edge, and the
+supply is fed from bumps above the block. The ports, streams, ring packets and
+registers are specified in Interface, and the function in the specification.
+
+Hand-off views
+==============
+
+================ ================================== ================ ===============
+view             file                               made by          state
+================ ================================== ================ ===============
+layout           ``build/ilf/6_final.gds``          ``make gds``     not recorded
+abstract         ``build/ilf/views/ilf.lef``        ``make views``   not recorded
+timing, SS       ``build/ilf/views/ilf_ss.lib``     ``make views``   not recorded
+timing, FF       ``build/ilf/views/ilf_ff.lib``     ``make views``   not recorded
+netlist          ``build/ilf/views/ilf.v``          ``make views``   not recorded
+parasitics       ``build/ilf/views/ilf.spef``       ``make views``   not recorded
+constraints      ``build/ilf/views/ilf.sdc``        ``make views``   not recorded
+pin order        ``constraints/pin_order.txt``      in the checkout  written
+================ ================================== ================ ===============
+
+The Liberty views are timing models of the routed block with its extracted
+parasitics, one for each corner. They are written without a driving cell on
+the ports, and the chip's drivers time the input arcs. Arcs through an SRAM
+rest on the SRAMs' typical-only view and are estimates. The netlist has
+no fill, tap or decap cells. The abstract blocks all layers that the block
+uses, and no chip wiring crosses it.
+
+The constraints by mode are ``constraints/ilf_func.sdc`` and
+``constraints/ilf_shift.sdc``, which both source ``constraints/ilf.sdc``. That
+file takes the mean clock arrival from the sign-off command's SDC procedures,
+so it needs the sign-off installation to be read. The SDC written with the
+views has the reference registers resolved.
+
+Pins and edges
+==============
+
+The west edge carries 192 pins on M4 and the south edge 53 pins on M5, in the
+order of ``constraints/pin_order.txt``. The north and east edges have no
+signal pins. Floorplan gives the order, pitch and layers. The pin order is
+frozen with the RTL, and the block is only handed off with the pin order
+unchanged since then. The outline is not frozen yet. Run r01 gives
+162.54 x 325.08 um, and the outline follows each synthesis until RTL freeze.
+
+The supply pins are the M9 straps, which run the full core height with a VDD
+and a VSS strap alternating every 5 um.
+
+The external delays of the ports are in the port budget table of Clocking.
+The deblocking stage, the parser, the loop filter and the ring must meet them
+at the block's pins, counted from the mean arrival of the block's own clock at
+its registers. ``out_ready`` reaches load enables inside the block without a
+register, and the loop filter must drive it within its 300 ps.
+
+Clocks
+======
+
+``clk`` (1.5 GHz) enters on the west edge between the ``in_`` and ``par_``
+groups, and ``ring_clk`` (100 MHz) on the south edge. The two are asynchronous,
+and no phase relation is assumed. In scan shift both run at 10 ns. Both clocks
+must run while either reset is asserted. The block's clock tree starts at
+each clock pin, and its insertion delay is in the Liberty views.
+
+Reset sequence
+==============
+
+At power-up both ``rst_n`` and ``ring_rst_n`` must be asserted together,
+because the core's half of the configuration crossing is reset by the ring
+reset and everything else in the core by the core reset. Each must be held
+low for at least the specification's minimum of 5 ``ring_clk`` cycles (50 ns,
+75 ``clk`` cycles) with both clocks running. Either may later be asserted
+alone, with the effect that the specification gives.
+
+After the resets end:
+
+#. The ring node acts on flits from the fourth rising ``ring_clk`` edge that
+   samples ``ring_rst_n`` high.
+#. The core reset ends at the third rising ``clk`` edge that samples
+   ``rst_n`` high, and the streams can take transfers from then on.
+#. The configuration registers and all three offset tables must be written
+   over the ring, and a commit written, before the first picture. Table
+   contents are undefined after a core reset.
+#. The first parameter word must carry the picture-start flag.
+
+Configuration ring
+==================
+
+========================== ========================================
+item                       value
+========================== ========================================
+node number                5
+pass-through latency       8 ``ring_clk`` cycles for each flit
+spacing between requests   10 ``ring_clk`` cycles, else busy
+========================== ========================================
+
+The node number is a constant of the ring node, and another number needs an
+RTL change.
+
+Scan
+====
+
+========= ============= ===================================== ==========
+chain     clock         ports                                 length
+========= ============= ===================================== ==========
+0 to 6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   open
+7         ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       open
+========= ============= ===================================== ==========
+
+In shift ``scan_en`` is held at 1 and both clocks run at 10 ns, with 4 ns of
+external delay on ``scan_in`` and ``scan_out``. In functional mode
+``scan_en`` and ``scan_in`` must be held low, and ``scan_out`` is not timed.
+The SRAMs are disabled while ``scan_en`` is high, so the chains do not test
+them, and the block has no memory test of its own. The chain lengths are known
+once the chains are stitched in a recorded run.
+
+Supply
+======
+
+The block is fed from bumps above it, one 16 um pad for each rail every 50 um
+in both directions. VDD pads are centred at (12.5 + 50 i, 12.5 + 50 j) um from
+the block's lower-left corner, and VSS pads are offset by 25 um in x and y.
+The IR analysis feeds the grid at points along the M9 straps under these pads
+(``signoff/ilf_power.toml``). A different bump map needs those points written
+again with ``make power-sources`` and the drop analysed again.
+
+The block's limit of 3% static drop covers its own grid, from the M9 straps
+under the pads down to the cells. The drop in the bumps, the package and any
+chip wiring between them and the block adds to it and must fit the chip's
+share of the budget.
+
+The block's power is estimated at about 137 mW at full load, 196 mA for each
+rail at 0.7 V, of which the SRAMs take 37.2 mW (see Floorplan, IR budget). All
+of these figures are estimates. The standard-cell power of the routed block
+has not been measured yet.
+
+Open items
+==========
+
+The recorded runs reach placement with ideal clocks (r02). These are open:
+
+- the clock tree, routing, extraction, hold at SS and FF, and a whole
+  sign-off run
+- the three path groups that had no margin left for the clock tree and wires
+  at placement (r02), which are the bilateral adder stage, the window
+  registers into the bilateral and SAO index stage, and the merge from the
+  east lanes to the output register, until a run records their fix
+- the static IR drop of the routed block on the current grid
+- the power ratios, gated share, SLVT share and chain lengths of the routed
+  block
+- the scan shift and four-state checks on a netlist of the block
+- the density and congestion maps of a placement, against the regions in
+  Floorplan
+- the hand-off views, and the frozen outline

@@ -1,0 +1,244 @@
+============
+Verification
+============
+
+The function is checked at the ports of ``ilf`` against a reference model
+written from the specification, and each output beat must match it bit for
+bit. The implementation is judged by the installed sign-off command, and the
+project's own scripts cover the targets that the command does not measure.
+
+Reference model
+===============
+
+``model/ilf_model_pkg.sv`` holds the class ``ilf_model``, which implements
+the specification: availability at CTU and picture edges, the bilateral, SAO
+and CC-SAO offsets, the merge and clip, the output order, the register map,
+the commit rule and the effect of each reset. It takes parameter words, beats
+and ring requests in the order that the core takes them and gives the expected
+output beats in order.
+
+``tests/model/model_test.sv`` is the model's own test. It checks worked values
+of the bilateral weights and offsets, the SAO edge categories, the SAO band
+with its wrap-around, the CC-SAO edge classes and the output order of full and
+short CTUs. It runs outside CI with ``make -f tests/model/Makefile
+model-test``.
+
+Testbench
+=========
+
+The testbench ``ilf_tb`` (``tb/``) uses the model as its scoreboard. It drives
+the three streams and the ring, and in each run it checks that:
+
+- every output beat taken matches the model, in the specification's order,
+  and no beat is lost or repeated
+- ``out_valid`` and ``out_data`` hold until the beat is taken
+- ``in_ready``, ``par_ready`` and ``out_valid`` are low while the core is in
+  reset, and no stream control or offered ``out_data`` is unknown after it
+- each passing flit leaves ``ring_out`` 8 ``ring_clk`` cycles after it
+  arrived, and each response carries the expected type, node, status, tag,
+  address and data, busy answers included
+- the run ends before the testbench's watchdog
+
+``clk`` runs at 0.6667 ns and ``ring_clk`` at 10 ns, with a phase between them
+drawn from the seed. Both resets are held for twice their minimum length at
+power-up, and later resets are held for the minimum, 75 ``clk`` or
+5 ``ring_clk`` cycles. A run prints ``BENCH PASS`` or ``BENCH FAIL`` with the
+first failures. Pictures are given as CTU columns by luma rows.
+
+=============== ===== ==================================================================
+run             seed  stimulus and checks
+=============== ===== ==================================================================
+workload        1     every filter on, input always valid and output always ready,
+                      2 x 256 picture, prints ``ctu_cycles``, ``latency_cycles`` and the
+                      power window
+sao_only        1     the workload's settings and picture with bilateral and CC-SAO off,
+                      prints the power window
+idle            1     the workload's settings and commit, then no traffic for the
+                      picture's cycles, prints the power window
+stalls          2     random stalls on all three streams with one-cycle pulses and low
+                      stretches up to 400 cycles, random data on idle inputs, a short
+                      last CTU row, no beat lost or repeated (review R2)
+core_reset      3     core reset in mid-picture, a write during it refused, registers
+                      read 0 after it, the waiting picture needs tables and a commit,
+                      reset at 40 points of a register write crossing, a picture after
+ring_reset      4     ring reset in mid-picture, the request at the first three edges
+                      after it ignored and the next refused (review R8), writes lost at
+                      six points between pictures, a write applied after a ring reset
+                      between pictures
+both_resets     5     36 points from a random start state (in a picture, after a table
+                      write, idle), both resets across one crossing, status 0 after,
+                      a picture from the reset state at every fifth point
+configuration   6     reset values, unmapped addresses and kinds, read-back of the
+                      registers, busy spacing, pass-through for other nodes, responses,
+                      reserved types and incomplete packets, the commit rule, refusals
+                      in a picture, a picture-start word waiting for its commit, and a
+                      write on each cycle around the taking of a picture-start word
+                      (review R8)
+picture_edges   7     high-contrast luma rows where the last group row reloads, in
+                      full and short CTUs (review R1)
+column_59       8     a picture 60 CTUs wide, which writes the last words of the line
+                      buffer
+full_tables     9     all 256 entries of each offset table, classes wider than eight
+                      bits, random enables
+=============== ===== ==================================================================
+
+The reset points step through the crossing in ``clk`` cycles after the
+request's header, every 4 cycles over 160 cycles in core_reset and every 5
+cycles over 180 cycles in both_resets, which covers each ``ring_clk`` cycle of
+a transfer several times.
+
+Figures
+=======
+
+The workload prints two figures, which sign-off holds to the specification's
+limits as ``bench_ctu_cycles`` (at most 4,300) and ``bench_latency_cycles``
+(at most 10).
+
+Both figures are defined in the specification (Throughput and latency). For
+``ctu_cycles`` the testbench notes the cycle in which the first beat of each
+CTU is taken and keeps the largest difference between two consecutive full
+CTUs of one picture. A full CTU is expected to take 63 x 64 = 4,032 cycles for
+the rows at one beat a cycle, 64 x 3 = 192 for the last group row at one beat
+every third cycle and 3 for the final windows. That is 4,227 cycles, 73 cycles
+(1.7%) inside the limit.
+
+For ``latency_cycles`` the testbench takes, for each output beat, the cycle in
+which ``out_valid`` first shows it less the cycle in which the input beat that
+completed its window was taken, and keeps the largest. A single window takes
+five cycles from the input register to the output register. At the final beat
+of a CTU six windows enter the lanes one per cycle, and the figure is expected
+to be exactly 10. There is no margin, and any added stage breaks the limit.
+
+The workload, sao_only and idle runs also print ``traffic_start_ns`` and
+``traffic_end_ns``, which bound the window over which power is taken. The
+three runs draw the same settings and picture, and their power compares.
+
+Project scripts
+===============
+
+These scripts cover what the sign-off command does not measure. Each has a
+case in ``tests/cases/`` on which it must fail, and a script that cannot run
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 22 20 18
+
+   * - target
+     - script
+     - make target
+     - failing case
+     - in CI
+   * - floorplan and scan
+     - ``scripts/check_floorplan.py``
+     - ``check-floorplan``
+     - ``pin_moved.def``
+     - on the placed design
+   * - scan shift
+     - ``scripts/scan_shift_sim``
+     - ``scan-sim``
+     - ``scan_chain_skip``
+     - the case only
+   * - four-state reset
+     - ``scripts/check_reset_x.py``
+     - ``check-reset-x``
+     - ``reset_x_unknown``
+     - on the RTL and the synthesized netlist
+   * - power ratios
+     - ``scripts/check_power_ratio.py``
+     - ``check-power-ratio``
+     - ``power_ratio_missed``
+     - the case only
+   * - SLVT share
+     - ``scripts/check_slvt.py``
+     - ``check-slvt``
+     - ``slvt_share_high``
+     - on the netlists built
+   * - gated share
+     - ``scripts/check_gated.py``
+     - ``check-gated``
+     - ``gated_share_low``
+     - on the netlists built
+
+Each failing case has a make target of its own (``check-floorplan-case``,
+``scan-sim-case`` and ``check-cases`` for the other four), which passes only
+when the script fails on the case with the expected message. The SLVT and
+gated shares are taken on the synthesized netlist and, once it exists, on the
+final netlist. The power ratios need three sign-off power runs on the routed
+design (``check-power-runs``), one on each of the workload, idle and SAO-only
+runs of the testbench.
+
+The floorplan check holds the placed design and the flow's settings to these
+targets:
+
+- utilization set at 63%, and at most 72% once placed
+- ten line-buffer SRAMs in their rows on the north and south edges, in their
+  orientations, and six offset SRAMs in two columns on the east edge
+- no cell in a halo or pin channel
+- each pin on its edge, in the frozen order
+- signals at M7 or below, and supply wires on M1, M2, M8 and M9 only
+- each flip-flop a scan flip-flop in one chain only, with chains 0 to 6
+  on ``clk`` and chain 7 on ``ring_clk``
+
+The scan shift simulation shifts a pattern through each chain of the final
+netlist in shift mode and compares what leaves each ``scan_out`` with the
+chain order. The four-state check starts from power-up, where all registers
+are unknown, applies both resets at their minimum length and fails if
+``in_ready``, ``par_ready``, ``out_valid`` or ``ring_out_valid`` is unknown
+after them. The power ratios compare the standard-cell power of the idle and
+SAO-only runs with that of the workload, against 15% and 50%, with SRAM power
+reported apart as an estimate. The SLVT share counts cells, with fill, taps
+and SRAMs left out, against 28%. The gated share counts the flip-flops whose
+clock comes from a clock gate, against 90%.
+
+Sign-off
+========
+
+The installed sign-off command judges the design and is configured by
+``signoff/ilf.toml``. That file includes the specification's limits
+(``signoff/ilf.limits.toml``, locked) and the supply points
+(``signoff/ilf_power.toml``, generated). It runs the testbench on the RTL and
+on the netlists, coverage, mutants, equivalence, clock-domain crossings,
+timing in both modes at the slow and fast corners with 5% OCV, port budgets,
+slew, capacitance and fanout, placement, routing, antennas, the power grid,
+static IR drop, DRC and LVS. The project writes no copy, wrapper or test of
+these checks.
+
+CI runs ``make test``, which runs these in turn:
+
+- the lock, design and bench checks of sign-off
+- the flow through placement, and sign-off's early check on the placed DEF
+- the floorplan check, the four-state check, the SLVT and gated shares
+- the failing case of each project script
+
+A whole sign-off run, which rebuilds all stages to GDS, runs outside CI.
+Misses that may land stand in ``signoff/pending`` with their figures, and
+that list is empty today.
+
+Status
+======
+
+A result counts here only when ``runs/`` holds a record of it.
+
+=================================================== ==========================================
+item                                                state
+=================================================== ==========================================
+synthesis                                           r01: 76,893 cells, 13,269 um2, SLVT 3.1%
+                                                    of cells, estimated WNS -122 ps
+placement                                           r02: WNS +11 ps, TNS 0, 64.4%
+                                                    utilization, ideal clocks, chains not
+                                                    stitched, hold not run
+model self-test, testbench on the RTL               no run recorded
+four-state check, SLVT and gated shares on the      no run recorded
+synthesized netlist
+clock tree, routing, extraction, hold at SS and FF  no run recorded
+scan shift on the final netlist                     no run recorded
+gate-level testbench, equivalence                   no run recorded
+IR drop, DRC, LVS                                   no run recorded
+power ratios, SLVT and gated shares after routing   no run recorded
+whole sign-off                                      no run recorded
+=================================================== ==========================================
+
+The SLVT share of r01 is taken from synthesis and will change with timing
+repair. Every figure that rests on an SRAM path or on SRAM power is an
+estimate, because the SRAMs have only a typical view and estimated power.
