@@ -81,6 +81,14 @@ if {$scan_mode eq "shift"} {
 } elseif {$scan_mode eq "func"} {
   # in functional mode scan_out only shows the state of a chain's last flop, which nothing outside samples
   set_false_path -to $scan_outputs
+} else {
+  # the flow repairs hold at the chain ends as shift needs it; their setup belongs to shift alone
+  set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}$core -min 0 $core_chains
+  set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+  set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set_output_delay {*}$core -min 0 $core_chains
+  set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 }
 
 # resets

@@ -14,7 +14,9 @@ import sys
 
 UTILIZATION_CEILING = 0.72
 SIGNAL_TOP_LAYER = 7
-SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+# the rails reach the M8 straps through narrow M5 straps, because M8 runs along the
+# rails and takes no stacks from them over the rows
+SUPPLY_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
 LANE_CHAINS = 7
 ROW_HEIGHT = 0.27
 

@@ -105,12 +105,6 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every synchronizer stage takes the scan chain, so the raw resets reach no register"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -129,8 +123,8 @@ reason = "four-phase acknowledge, synchronized by u_ring_node.u_acknowledge_sync
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_config.u_ring_node.request_address", "u_ring_config.u_ring_node.request_data", "u_ring_config.u_config.response_status"]
-reason = "address and data are held while the request is high, and the status while the acknowledge is high"
+from = ["u_ring_config.u_ring_node.request_address", "u_ring_config.u_ring_node.request_data", "u_ring_config.u_ring_node.request_write", "u_ring_config.u_config.response_status", "u_ring_config.u_config.response_data"]
+reason = "address, data and direction are held while the request is high, and the status and read data while the acknowledge is high"
 
 # the parameter word's reserved bits and the QP bits below the band are part of the interface
 [[allow]]
