@@ -66,7 +66,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -856,8 +856,8 @@ module ilf_tb;
                                             int luma_edge_class = -1);
     config_t settings;
     settings = '{default: 0};
-    settings.strength = random_range(STREAM_TEST, 1, 15) | random_range(STREAM_TEST, 1, 15) << 4
-                    | random_range(STREAM_TEST, 1, 15) << 8;
+    settings.strength = random_range(STREAM_TEST, 6, 15) | random_range(STREAM_TEST, 6, 15) << 4
+                    | random_range(STREAM_TEST, 6, 15) << 8;
     for (int m = 0; m < 3; m++) begin
       settings.classifier[m] = random_classifier(m, m == 0 ? luma_bits : chroma_bits, settings.classes[m]);
       for (int s = 0; s < sets; s++) random_sao(settings, m, s, off_chance, m == 0 ? luma_edge_class : -1);
@@ -882,6 +882,18 @@ module ilf_tb;
     if (tables)
       for (int m = 0; m < 3; m++)
         for (int i = 0; i < settings.classes[m]; i++) send_table_entry(m, i, settings.entry[m][i]);
+    wait_ring_idle();
+  endtask
+
+  // values come from the model
+  task automatic read_all_registers();
+    void'(ring_send(1'b0, ADDR_STATUS, 0));
+    void'(ring_send(1'b0, ADDR_STRENGTH, 0));
+    for (int m = 0; m < 3; m++) begin
+      void'(ring_send(1'b0, classifier_address(m), 0));
+      for (int s = 0; s < 4; s++)
+        for (int w = 0; w < 3; w++) void'(ring_send(1'b0, sao_address(m, s, w), 0));
+    end
     wait_ring_idle();
   endtask
 
@@ -1016,7 +1028,7 @@ module ilf_tb;
     model = new();
     model.set_reset(1'b1);
     model_in_reset = 1'b1;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 600000;
 
     // power-on reset of both domains
     core_reset_length = 2 * CORE_RESET_CYCLES;

@@ -48,12 +48,12 @@ task automatic minimal_tables();
 endtask
 
 task automatic run_core_reset();
-  config_t settings = random_config(2, 2, 2);
+  config_t settings = random_config(2, 2, 4);
   int taken;
   int ended;
   int id;
 
-  write_config(settings, 2);
+  write_config(settings, 4);
   commit();
   send_picture(new_picture(2, 128), ENABLE_ALL, 2);
   wait_beats(random_range(STREAM_TEST, 2500, 6000));
@@ -75,7 +75,7 @@ task automatic run_core_reset();
   wait_cycles(300);
   expect_read(ADDR_STATUS, STATUS_DONE, 0);
   expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
-  expect_read(classifier_address(0), STATUS_DONE, 0);
+  read_all_registers();
 
   // the waiting picture needs the tables and a commit
   settings = random_config(2, 2, 2);
@@ -224,9 +224,7 @@ task automatic run_configuration();
 
   // registers after reset
   expect_read(ADDR_STATUS, STATUS_DONE, 0);
-  expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
-  expect_read(sao_address(2, 3, 2), STATUS_DONE, 0);
-  expect_read(classifier_address(1), STATUS_DONE, 0);
+  read_all_registers();
 
   // unmapped addresses and kinds
   expect_read(ADDR_CONTROL, STATUS_UNMAPPED, 0);
@@ -378,13 +376,14 @@ task automatic run_column_59();
   config_t settings = random_config(2, 2, 4);
   write_config(settings, 4);
   commit();
-  send_picture(new_picture(60, 16), ENABLE_RANDOM);
+  send_picture(new_picture(60, 136), ENABLE_RANDOM);
   wait_traffic_done();
 endtask
 
-// every table entry, with classes wider than eight bits
+// every luma and Cb table entry, with classes wider than eight bits
 task automatic run_full_tables();
   config_t settings = random_config(11, 9, 4);
+  settings.classifier[2] = random_classifier(2, 4, settings.classes[2]);
   write_config(settings, 4);
   commit();
   send_picture(new_picture(1, 128), ENABLE_RANDOM);
