@@ -79,8 +79,13 @@ if {$scan_mode eq "shift"} {
   set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 } elseif {$scan_mode eq "func"} {
-  # in functional mode scan_out only shows the state of a chain's last flop, which nothing outside samples
-  set_false_path -to $scan_outputs
+  # in functional mode scan_out shows a chain's last flop, which nothing outside samples,
+  # so it only has to settle within the cycle at the pin
+  set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set_output_delay {*}$core -max 0 $core_chains
+  set_output_delay {*}$core -min 0 $core_chains
+  set_output_delay {*}$ring -max 0 [get_ports {scan_out[7]}]
+  set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 } else {
   # the flow repairs hold at the chain ends as shift needs it; their setup belongs to shift alone
   set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

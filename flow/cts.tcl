@@ -98,6 +98,10 @@ foreach item $macro_clock_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
 }
 
+# the SRAM pins load their leaves, and sign-off holds clock pins to 60 ps at TT
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+repair_clock_nets
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc

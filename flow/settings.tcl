@@ -79,6 +79,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 25
+set clock_max_slew 50
 set clock_cluster_size 30
 set clock_cluster_diameter 50
 set hold_margin 10
