@@ -37,33 +37,32 @@ module ilf #(
   end
 
   // resets, each through its own synchronizer
+  // The ports close on the early copy of the core reset, registered, so that
+  // they do not wait for the reset's own buffer tree.
   logic core_rst_n;
+  logic core_rst_n_early;
   logic ring_core_rst_n;
-  logic core_ring_rst_n;
   logic ring_side_rst_n;
 
   ilf_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .rst_n_out   (core_rst_n),
+    .rst_n_early (core_rst_n_early)
   );
 
   ilf_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_side_rst_n)
-  );
-
-  ilf_reset_sync u_core_reset_ring (
-    .clk       (ring_clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_ring_rst_n)
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .rst_n_out   (ring_side_rst_n),
+    .rst_n_early ()
   );
 
   ilf_reset_sync u_ring_reset_core (
-    .clk       (clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (ring_rst_n),
+    .rst_n_out   (ring_core_rst_n),
+    .rst_n_early ()
   );
 
   // input register and parameter queue
@@ -76,6 +75,7 @@ module ilf #(
   ilf_input u_input (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_n_early (core_rst_n_early),
     .scan_en     (scan_en),
     .in_data     (in_data),
     .beat_accept (beat_accept),
@@ -119,6 +119,7 @@ module ilf #(
   ) u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .rst_n_early        (core_rst_n_early),
     .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
@@ -168,6 +169,7 @@ module ilf #(
   logic window_valid;
   logic window_last;
   window_t [5:0] window;
+  logic [LANES-1:0] bif_on;
 
   ilf_window u_window (
     .clk                (clk),
@@ -204,6 +206,7 @@ module ilf #(
     .chroma_address     (chroma_address),
     .chroma_write_data  (chroma_write_data),
     .chroma_read_data   (chroma_read_data),
+    .bif_on             (bif_on),
     .window_valid       (window_valid),
     .window_last        (window_last),
     .window             (window)
@@ -239,7 +242,6 @@ module ilf #(
     .ring_rst_n_core (ring_core_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_side_rst_n),
-    .core_rst_n_ring (core_ring_rst_n),
     .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
@@ -273,6 +275,7 @@ module ilf #(
       .tbl_we       (tbl_we[(k < 4) ? 0 : k - 3]),
       .tbl_addr     (tbl_addr),
       .tbl_wdata    (tbl_wdata),
+      .bif_on       (bif_on[k]),
       .lane_valid   (lane_valid[k]),
       .lane_out     (lane_out[k])
     );
@@ -284,6 +287,7 @@ module ilf #(
   ) u_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_n_early  (core_rst_n_early),
     .scan_en      (scan_en),
     .window_valid (window_valid),
     .window_last  (window_last),

@@ -1,9 +1,9 @@
 module ilf_bilateral (
   input  logic               clk,
-  input  logic               enable,
+  input  logic [11:0]        enable,
   input  logic [2:0]         band,
   input  logic [3:0]         strength,
-  input  logic [9:0]         center,
+  input  logic [1:0][9:0]    center,
   input  logic [11:0][9:0]   neighbour,
   input  logic [11:0]        available,
   output logic signed [7:0]  offset
@@ -34,86 +34,65 @@ module ilf_bilateral (
 
   localparam logic [2:0][255:0][4:0] TERM = term_table();
 
-  // operand isolation
-  logic [9:0] center_held;
-  logic [11:0][9:0] neighbour_held;
+  // first stage, signed term of each neighbour
+  // Each half of the diamond reads its own copy of the centre, which is held
+  // while the filter is off, and each neighbour its own copy of the enable.
+  logic [11:0][4:0] term;
+  logic [11:0][4:0] term_first;
 
-  assign center_held = center & {10{enable}};
-  assign neighbour_held = neighbour & {120{enable}};
-
-  // first stage, difference index and sign
-  // an unavailable neighbour takes index 0, whose weight is 0
-  logic [11:0][3:0] index;
-  logic [11:0] negative;
-  logic [11:0][3:0] index_first;
-  logic [11:0] negative_first;
-
-  for (genvar i = 0; i < 12; i++) begin : g_index
+  for (genvar i = 0; i < 12; i++) begin : g_term
+    logic [9:0] x;
+    logic [9:0] n;
     logic below;
-    logic [9:0] magnitude;
-    logic [7:0] rounded;
+    logic [7:0] rise;
+    logic [7:0] fall;
 
-    assign below = neighbour_held[i] < center_held;
-    assign magnitude = below ? center_held - neighbour_held[i] : neighbour_held[i] - center_held;
-    assign rounded = 8'((11'(magnitude) + 11'd4) >> 3);
-    assign index[i] = ~available[i] ? 4'd0 : (rounded > 8'd15) ? 4'd15 : rounded[3:0];
-    assign negative[i] = below;
+    // operand isolation
+    assign x = center[i / 6];
+    assign n = neighbour[i] & {10{enable[i]}};
+
+    // rounding offset folded into both differences
+    assign below = n < x;
+    assign rise = 8'((11'(n) - 11'(x) + 11'd4) >> 3);
+    assign fall = 8'((11'(x) - 11'(n) + 11'd4) >> 3);
+
+    // Both signs are looked up at once and the comparison picks one at the
+    // end, so it does not wait in front of the table.
+    logic [4:0] term_rise;
+    logic [4:0] term_fall;
+
+    assign term_rise = (rise > 8'd13) ? 5'd0 : TERM[CLASS_OF[i]][{band, 1'b0, rise[3:0]}];
+    assign term_fall = (fall > 8'd13) ? 5'd0 : TERM[CLASS_OF[i]][{band, 1'b1, fall[3:0]}];
+    assign term[i] = ~available[i] ? 5'd0 : below ? term_fall : term_rise;
   end
 
   always_ff @(posedge clk) begin
-    index_first <= index;
-    negative_first <= negative;
+    term_first <= term;
   end
 
-  // second stage, weights reduced to sum and carry words modulo 512
-  function automatic logic [1:0][8:0] carry_save(logic [8:0] a, logic [8:0] b, logic [8:0] c);
-    logic [1:0][8:0] result;
-    result[0] = a ^ b ^ c;
-    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  logic [11:0][8:0] terms;
-  logic [7:0][8:0] level_one;
-  logic [5:0][8:0] level_two;
-  logic [3:0][8:0] level_three;
-  logic [2:0][8:0] level_four;
-  logic [1:0][8:0] level_five;
-  logic [1:0][8:0] partial_second;
-
-  for (genvar i = 0; i < 12; i++) begin : g_weight
-    logic [4:0] term;
-
-    assign term = TERM[CLASS_OF[i]][{band, negative_first[i], index_first[i]}];
-    assign terms[i] = {{4{term[4]}}, term};
-  end
+  // second stage, sum of the terms
+  logic signed [8:0] total;
+  logic signed [8:0] sum_second;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      level_one[2 * g +: 2] = carry_save(terms[3 * g], terms[3 * g + 1], terms[3 * g + 2]);
+    total = '0;
+    for (int i = 0; i < 12; i++) begin
+      total = total + 9'($signed(term_first[i]));
     end
-    for (int g = 0; g < 2; g++) begin
-      level_two[2 * g +: 2] = carry_save(level_one[3 * g], level_one[3 * g + 1], level_one[3 * g + 2]);
-    end
-    level_two[5:4] = level_one[7:6];
-    for (int g = 0; g < 2; g++) begin
-      level_three[2 * g +: 2] = carry_save(level_two[3 * g], level_two[3 * g + 1], level_two[3 * g + 2]);
-    end
-    level_four[1:0] = carry_save(level_three[0], level_three[1], level_three[2]);
-    level_four[2] = level_three[3];
-    level_five = carry_save(level_four[0], level_four[1], level_four[2]);
   end
 
   always_ff @(posedge clk) begin
-    partial_second <= level_five;
+    sum_second <= total;
   end
 
   // third stage, strength and rounding
-  logic signed [8:0] sum;
+  logic signed [13:0] widened;
   logic signed [13:0] product;
 
-  assign sum = partial_second[0] + partial_second[1];
-  assign product = sum * $signed({1'b0, strength}) + 14'sd16;
+  assign widened = 14'(sum_second);
+  // shifted rows, one for each strength bit
+  assign product = (widened & {14{strength[0]}}) + ((widened & {14{strength[1]}}) <<< 1)
+                 + ((widened & {14{strength[2]}}) <<< 2) + ((widened & {14{strength[3]}}) <<< 3) + 14'sd16;
   assign offset = 8'(product >>> 5);
 
 endmodule

@@ -1,6 +1,7 @@
 module ilf_input (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_n_early,
   input  logic             scan_en,
 
   input  logic [59:0]      in_data,
@@ -34,7 +35,7 @@ module ilf_input (
   logic param_ready;
   logic [43:0] param_held;
 
-  assign par_ready = param_ready && rst_n;
+  assign par_ready = param_ready;
   assign param_accept = par_valid && par_ready;
 
   logic param_clk;
@@ -58,7 +59,7 @@ module ilf_input (
       param_ready <= 1'b0;
     end else begin
       param_valid <= param_valid ? !param_take : param_accept;
-      param_ready <= param_valid ? param_take : !param_accept;
+      param_ready <= rst_n_early && (param_valid ? param_take : !param_accept);
     end
   end
 

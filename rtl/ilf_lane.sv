@@ -12,6 +12,7 @@ module ilf_lane #(
   input  logic                tbl_we,
   input  logic [7:0]          tbl_addr,
   input  logic [31:0]         tbl_wdata,
+  output logic                bif_on,
   output logic                lane_valid,
   output ilf_pkg::offsets_t   lane_out
 );
@@ -51,11 +52,11 @@ module ilf_lane #(
   logic [2:0] band;
   logic [3:0] strength;
   logic sao_edge;
-  logic [1:0] sao_class;
+  logic [3:0] sao_class;
   logic [4:0] band_position;
   logic [3:0][5:0] sao_offsets;
-  ccsao_class_t classifier;
   logic [1:0] ccsao_set;
+  logic [11:0] bif_isolate;
 
   assign sao_set = cfg.sao[COMPONENT][ctx_param.sao_set[COMPONENT]];
 
@@ -76,12 +77,19 @@ module ilf_lane #(
     band <= ctx_param.qp[5:3];
     strength <= cfg.bif_strength[COMPONENT];
     sao_edge <= sao_set.sao_type[1];
-    sao_class <= sao_set.edge_class;
+    sao_class <= 4'b0001 << sao_set.edge_class;
     band_position <= sao_set.band_position;
     sao_offsets <= sao_set.offset;
-    classifier <= cfg.ccsao[COMPONENT];
     ccsao_set <= ctx_param.ccsao_set[COMPONENT];
   end
+
+  // one copy of the bilateral enable for each neighbour's operand isolation,
+  // so none of them waits for a buffer tree
+  always_ff @(posedge context_clk) begin
+    bif_isolate <= {12{ctx_param.bif_en[COMPONENT] & (cfg.bif_strength[COMPONENT] != 4'd0)}};
+  end
+
+  assign bif_on = bif_active;
 
   // lane and filter clocks
   logic lane_clk;
@@ -124,10 +132,10 @@ module ilf_lane #(
 
   ilf_bilateral u_bilateral (
     .clk       (bif_clk),
-    .enable    (bif_active),
+    .enable    (bif_isolate),
     .band      (band),
     .strength  (strength),
-    .center    (window.center),
+    .center    (window.center_bif),
     .neighbour (window.neighbour),
     .available (window.available),
     .offset    (bif_offset)
@@ -140,7 +148,7 @@ module ilf_lane #(
     .edge_class    (sao_class),
     .band_position (band_position),
     .offsets       (sao_offsets),
-    .center        (window.center),
+    .center        (window.center_sao),
     .neighbour     (window.neighbour),
     .available     (window.available),
     .offset        (sao_offset)
@@ -151,18 +159,18 @@ module ilf_lane #(
   ) u_ccsao (
     .clk          (clk),
     .rst_n        (rst_n),
+    .context_clk  (context_clk),
     .filter_clk   (ccsao_clk),
     .scan_en      (scan_en),
     .enable       (ccsao_active),
+    .enable_next  (ctx_param.ccsao_en[COMPONENT]),
     .window_valid (window_valid),
-    .classifier   (classifier),
+    .classifier   (cfg.ccsao[COMPONENT]),
     .set          (ccsao_set),
-    .center       (window.center),
+    .center       (window.center_ccsao),
     .neighbour    (window.neighbour),
     .available    (window.available),
-    .co_y         (window.co_y[9:7]),
-    .co_cb        (window.co_cb[9:7]),
-    .co_cr        (window.co_cr[9:7]),
+    .colocated    (window.colocated),
     .tbl_we       (tbl_we),
     .tbl_addr     (tbl_addr),
     .tbl_wdata    (tbl_wdata),
@@ -170,16 +178,43 @@ module ilf_lane #(
   );
 
   // sample pipeline and result
+  // The SAO offset joins the sample in the second stage and the CC-SAO offset
+  // in the third, behind the table read, so only the bilateral offset is left
+  // to the merge.
   logic [9:0] sample_first;
-  logic [9:0] sample_second;
+  logic signed [11:0] base_second;
+  logic signed [5:0] sao_term;
+  logic signed [7:0] ccsao_term;
+
+  assign sao_term = sao_active ? sao_offset : 6'sd0;
+  assign ccsao_term = ccsao_active ? ccsao_offset : 8'sd0;
+
+  // The table read arrives late in the third stage, so only the low byte
+  // waits for it and the high bits are chosen from three early candidates.
+  logic [8:0] low_sum;
+  logic [3:0] high_same;
+  logic [3:0] high_up;
+  logic [3:0] high_down;
+  logic [3:0] high_sum;
+
+  assign low_sum = {1'b0, base_second[7:0]} + {1'b0, ccsao_term};
+  assign high_same = base_second[11:8];
+  assign high_up = base_second[11:8] + 4'd1;
+  assign high_down = base_second[11:8] - 4'd1;
+
+  always_comb begin
+    case ({ccsao_term[7], low_sum[8]})
+      2'b01: high_sum = high_up;
+      2'b10: high_sum = high_down;
+      default: high_sum = high_same;
+    endcase
+  end
 
   always_ff @(posedge lane_clk) begin
-    sample_first <= window.center;
-    sample_second <= sample_first;
-    lane_out.sample <= sample_second;
+    sample_first <= window.center_sao;
+    base_second <= $signed({2'b00, sample_first}) + 12'(sao_term);
+    lane_out.base <= {high_sum, low_sum[7:0]};
     lane_out.bif <= bif_active ? bif_offset : 8'sd0;
-    lane_out.sao <= sao_active ? sao_offset : 6'sd0;
-    lane_out.ccsao <= ccsao_active ? ccsao_offset : 8'sd0;
   end
 
 endmodule

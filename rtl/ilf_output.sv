@@ -3,6 +3,7 @@ module ilf_output #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     rst_n_early,
   input  logic                     scan_en,
 
   input  logic                     window_valid,
@@ -67,8 +68,8 @@ module ilf_output #(
     end
   end
 
-  // closed by the synchronized reset a cycle before the flops clear
-  assign out_valid = head_valid && rst_n;
+  // head_valid already holds the synchronized reset of its own cycle
+  assign out_valid = head_valid;
 
   assign candidate = (count != '0) ? head : {merged_last, merged};
   assign candidate_valid = count != '0 || lane_valid;
@@ -76,13 +77,21 @@ module ilf_output #(
   assign pop = load && count != '0;
   assign push = lane_valid && !(load && count == '0);
 
+  // out_ready reaches each entry's gate through one and-or
+  logic held;
+
+  assign held = count != '0;
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic gated_clk;
     logic [60:0] value;
+    logic slot;
+
+    assign slot = lane_valid && write_pointer == POINTER_BITS'(k);
 
     ilf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer == POINTER_BITS'(k)),
+      .enable    ((slot && held) || (slot && out_valid && !out_ready)),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -93,6 +102,13 @@ module ilf_output #(
 
     assign entry[k] = value;
   end
+
+  // the FIFO count for both outcomes of out_ready, which arrives late
+  logic [POINTER_BITS:0] count_loaded;
+  logic [POINTER_BITS:0] count_held;
+
+  assign count_loaded = (count == '0) ? '0 : count - 1'b1 + (POINTER_BITS + 1)'(lane_valid);
+  assign count_held = count + (POINTER_BITS + 1)'(lane_valid);
 
   logic head_clk;
 
@@ -116,16 +132,14 @@ module ilf_output #(
       count <= '0;
       output_taken <= 1'b0;
     end else begin
-      if (load) begin
-        head_valid <= candidate_valid;
-      end
+      head_valid <= rst_n_early && (load ? candidate_valid : head_valid);
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      count <= load ? count_loaded : count_held;
       output_taken <= out_valid && out_ready;
     end
   end

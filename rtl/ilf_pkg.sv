@@ -45,20 +45,21 @@ package ilf_pkg;
   } config_t;
 
   // diamond order: (-2,0) (-1,-1) (-1,0) (-1,1) (0,-2) (0,-1) (0,1) (0,2) (1,-1) (1,0) (1,1) (2,0)
+  // The centre is held once for each consumer to keep its fan-out low, and
+  // only the three top bits of the two other planes are kept for CC-SAO.
   typedef struct packed {
-    logic [9:0]        co_cr;
-    logic [9:0]        co_cb;
-    logic [9:0]        co_y;
+    logic [1:0][2:0]   colocated;
     logic [11:0]       available;
     logic [11:0][9:0]  neighbour;
-    logic [9:0]        center;
+    logic [9:0]        center_ccsao;
+    logic [9:0]        center_sao;
+    logic [1:0][9:0]   center_bif;
   } window_t;
 
+  // base is the sample with the SAO and CC-SAO offsets added
   typedef struct packed {
-    logic signed [7:0] ccsao;
-    logic signed [5:0] sao;
-    logic signed [7:0] bif;
-    logic [9:0]        sample;
+    logic signed [7:0]  bif;
+    logic signed [11:0] base;
   } offsets_t;
 
 endpackage

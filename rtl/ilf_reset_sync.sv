@@ -1,7 +1,8 @@
 module ilf_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic [2:0] stage;
@@ -12,5 +13,8 @@ module ilf_reset_sync (
   end
 
   assign rst_n_out = stage[2];
+
+  // the value rst_n_out takes at the next edge
+  assign rst_n_early = stage[1];
 
 endmodule

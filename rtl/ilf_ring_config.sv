@@ -4,7 +4,6 @@ module ilf_ring_config (
   input  logic              ring_rst_n_core,
   input  logic              ring_clk,
   input  logic              ring_rst_n,
-  input  logic              core_rst_n_ring,
   input  logic              scan_en,
   input  logic              ring_in_valid,
   input  logic [15:0]       ring_in_data,

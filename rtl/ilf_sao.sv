@@ -2,7 +2,7 @@ module ilf_sao (
   input  logic                clk,
   input  logic                enable,
   input  logic                edge_type,
-  input  logic [1:0]          edge_class,
+  input  logic [3:0]          edge_class,
   input  logic [4:0]          band_position,
   input  logic [3:0][5:0]     offsets,
   input  logic [9:0]          center,
@@ -19,16 +19,15 @@ module ilf_sao (
   logic [9:0] q;
   logic both_available;
 
+  // the edge class is held one-hot, so the select is a single and-or
   always_comb begin
-    p = neighbour[P_OF[0]];
-    q = neighbour[Q_OF[0]];
-    both_available = available[P_OF[0]] & available[Q_OF[0]];
-    for (int k = 1; k < 4; k++) begin
-      if (edge_class == 2'(k)) begin
-        p = neighbour[P_OF[k]];
-        q = neighbour[Q_OF[k]];
-        both_available = available[P_OF[k]] & available[Q_OF[k]];
-      end
+    p = '0;
+    q = '0;
+    both_available = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      p = p | (neighbour[P_OF[k]] & {10{edge_class[k]}});
+      q = q | (neighbour[Q_OF[k]] & {10{edge_class[k]}});
+      both_available = both_available | (available[P_OF[k]] & available[Q_OF[k]] & edge_class[k]);
     end
   end
 
@@ -74,20 +73,15 @@ module ilf_sao (
 
   assign band_index = x_held[9:5] - band_position;
 
-  // category through two stages
+  // category, then its offset in the second stage
   logic hit_first;
   logic [1:0] index_first;
-  logic hit_second;
-  logic [1:0] index_second;
 
   always_ff @(posedge clk) begin
     hit_first <= edge_type ? edge_hit : (band_index[4:2] == 3'd0);
     index_first <= edge_type ? edge_index : band_index[1:0];
-    hit_second <= hit_first;
-    index_second <= index_first;
   end
 
-  // offset of the category
-  assign offset = hit_second ? $signed(offsets[index_second]) : 6'sd0;
+  assign offset = hit_first ? $signed(offsets[index_first]) : 6'sd0;
 
 endmodule

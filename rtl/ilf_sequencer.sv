@@ -3,6 +3,7 @@ module ilf_sequencer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_n_early,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -102,8 +103,8 @@ module ilf_sequencer #(
   logic [6:0] row_advanced;
   logic [5:0] column_advanced;
 
-  // the synchronized reset closes the port at once, a cycle before the flops clear
-  assign in_ready = ready && rst_n;
+  // ready already holds the synchronized reset of its own cycle
+  assign in_ready = ready;
   assign beat_accept = in_valid && in_ready;
   assign on_last_row = row == last_row;
   assign final_beat = on_last_row && column == 6'd63;
@@ -148,7 +149,7 @@ module ilf_sequencer #(
       luma_read_select <= 64'd2;
       chroma_read_select <= 64'd4;
     end else begin
-      ready <= beat_accept ? ready_accept : ready_idle;
+      ready <= rst_n_early && ((in_valid && ready) ? ready_accept : ready_idle);
       reserved <= beat_accept ? reserved_accept : reserved_idle;
       if (param_take) begin
         ctu_valid <= 1'b1;

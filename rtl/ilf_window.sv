@@ -41,6 +41,7 @@ module ilf_window (
   output logic [127:0]            chroma_write_data,
   input  logic [127:0]            chroma_read_data,
 
+  input  logic [5:0]              bif_on,
   output logic                    window_valid,
   output logic                    window_last,
   output ilf_pkg::window_t [5:0]  window
@@ -287,6 +288,7 @@ module ilf_window (
     .select       (select),
     .edge_flags   (edge_flags),
     .last         (step == 3'd5 && held_picture_end),
+    .bif_on       (bif_on),
     .window_valid (window_valid),
     .window_last  (window_last),
     .window       (window)

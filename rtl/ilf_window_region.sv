@@ -16,6 +16,7 @@ module ilf_window_region (
   input  logic [1:0]              select,
   input  logic [7:0]              edge_flags,
   input  logic                    last,
+  input  logic [5:0]              bif_on,
   output logic                    window_valid,
   output logic                    window_last,
   output ilf_pkg::window_t [5:0]  window
@@ -223,7 +224,11 @@ module ilf_window_region (
   // lane windows: lanes 0-3 luma in beat order, lane 4 Cb, lane 5 Cr
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     window_t next_window;
-    window_t value;
+    logic [1:0][2:0] colocated;
+    logic [11:0] available;
+    logic [11:0][9:0] neighbour;
+    logic [9:0] center_ccsao;
+    logic [9:0] center_sao;
     logic gated_clk;
 
     always_comb begin
@@ -249,14 +254,17 @@ module ilf_window_region (
       end
 
       if (lane < 4) begin
-        next_window.center = luma_window[1][1][10 * (lane % 4) +: 10];
-        next_window.co_y = luma_window[1][1][10 * (lane % 4) +: 10];
+        sample = luma_window[1][1][10 * (lane % 4) +: 10];
+        next_window.colocated[0] = chroma_window[2][2][9:7];
+        next_window.colocated[1] = chroma_window[2][2][19:17];
       end else begin
-        next_window.center = chroma_window[2][2][10 * (lane % 2) +: 10];
-        next_window.co_y = luma_window[1][1][9:0];
+        sample = chroma_window[2][2][10 * (lane % 2) +: 10];
+        next_window.colocated[0] = luma_window[1][1][9:7];
+        next_window.colocated[1] = chroma_window[2][2][10 * ((lane + 1) % 2) + 7 +: 3];
       end
-      next_window.co_cb = chroma_window[2][2][9:0];
-      next_window.co_cr = chroma_window[2][2][19:10];
+      next_window.center_bif = {2{sample}};
+      next_window.center_sao = sample;
+      next_window.center_ccsao = sample;
     end
 
     ilf_clock_gate u_gate (
@@ -267,10 +275,30 @@ module ilf_window_region (
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= next_window;
+      colocated <= next_window.colocated;
+      available <= next_window.available;
+      neighbour <= next_window.neighbour;
+      center_ccsao <= next_window.center_ccsao;
+      center_sao <= next_window.center_sao;
     end
 
-    assign window[lane] = value;
+    // The bilateral copies of the centre load only while that filter is on, so
+    // they isolate its operands without a gate in the data path.
+    logic bif_clk;
+    logic [1:0][9:0] center_bif;
+
+    ilf_clock_gate u_bif_gate (
+      .clk       (clk),
+      .enable    (load && bif_on[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (bif_clk)
+    );
+
+    always_ff @(posedge bif_clk) begin
+      center_bif <= next_window.center_bif;
+    end
+
+    assign window[lane] = {colocated, available, neighbour, center_ccsao, center_sao, center_bif};
   end
 
   always_ff @(posedge clk) begin
