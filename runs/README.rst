@@ -43,3 +43,25 @@ stage did not produce the figure.
      - 83,976
      - 16,453
      - r01_trial_netlist.rst
+   * - r03
+     - 375bdda
+     - final layout and GDS, whole sign-off run (FAIL)
+     - -6.3
+     - -6.3
+     - -45.7 (shift, scan_in)
+     - 0
+     - 71,354 deck markers, 0 router
+     - 101,038
+     - 18,205
+     - r03_first_signoff.rst
+   * - r04
+     - 30adafb
+     - placement, grid rebuilt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r04_power_grid.rst
