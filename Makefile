@@ -3,7 +3,8 @@ BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_TARGET ?= final
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,slack,electrical
 
 include tools/tools.mk
 
@@ -12,8 +13,9 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc cons
 
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/equiv.mk
 
-.PHONY: picture synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
+.PHONY: signoff picture synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_4_pdn.odb
@@ -81,8 +83,9 @@ test:
 	signoff run signoff/ilf.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) $(FLOW_TARGET)
 	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-case scan-sim-case
+	signoff run signoff/ilf.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
+	$(MAKE) equiv
+	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case
 	$(MAKE) check-reset-x check-slvt check-gated check-cases
 
 # layout picture for the README, coloured by unit
@@ -91,3 +94,9 @@ LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 
 picture: $(BUILD)/6_final.def
 	LAYOUT_WIDTH=300 $(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png $(LAYOUT_LEFS)
+
+# the whole sign-off from a clean checkout, then the project's own checks on the result
+signoff: final gds views
+	signoff run signoff/ilf.toml --out build/signoff/ilf
+	$(MAKE) equiv scan-sim check-floorplan check-reset-x check-slvt check-gated
+	$(MAKE) check-power-runs check-power-ratio
