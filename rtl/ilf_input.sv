@@ -38,11 +38,13 @@ module ilf_input (
   assign par_ready = param_ready;
   assign param_accept = par_valid && par_ready;
 
+  // The gate opens on the registered ready alone, so par_valid reaches no clock
+  // gate enable: an idle offer loads the register and is never marked valid.
   logic param_clk;
 
   ilf_clock_gate u_param_gate (
     .clk       (clk),
-    .enable    (param_accept),
+    .enable    (param_ready),
     .scan_en   (scan_en),
     .gated_clk (param_clk)
   );
