@@ -80,11 +80,11 @@ if {$scan_mode eq "shift"} {
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 } elseif {$scan_mode eq "func"} {
   # in functional mode scan_out shows a chain's last flop, which nothing outside samples,
-  # so it only has to settle within the cycle at the pin
+  # so it gets the loop filter's output budget
   set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-  set_output_delay {*}$core -max 0 $core_chains
+  set_output_delay {*}$core -max 300 $core_chains
   set_output_delay {*}$core -min 0 $core_chains
-  set_output_delay {*}$ring -max 0 [get_ports {scan_out[7]}]
+  set_output_delay {*}$ring -max 300 [get_ports {scan_out[7]}]
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 } else {
   # the flow repairs hold at the chain ends as shift needs it; their setup belongs to shift alone

@@ -23,7 +23,8 @@ foreach layer $strap_layers {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $rail_strap_layer]
-add_pdn_connect -grid core -layers [list $rail_strap_layer $lower_strap] -cut_pitch $strap_cut_pitch
+add_pdn_connect -grid core -layers [list $rail_strap_layer $lower_strap] -cut_pitch $strap_cut_pitch \
+  -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers $strap_layers -cut_pitch $strap_cut_pitch
 
 # SRAM grids
@@ -36,7 +37,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   add_pdn_stripe -grid $name -layer $rail_strap_layer -width $rail_strap_width -pitch $rail_strap_pitch \
     -offset $rail_strap_offset
   add_pdn_connect -grid $name -layers [list M4 $rail_strap_layer]
-  add_pdn_connect -grid $name -layers [list $rail_strap_layer $lower_strap] -cut_pitch $strap_cut_pitch
+  add_pdn_connect -grid $name -layers [list $rail_strap_layer $lower_strap] -cut_pitch $strap_cut_pitch \
+    -max_rows $stack_max_rows
 }
 
 pdngen

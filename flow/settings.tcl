@@ -69,6 +69,8 @@ set strap_width 1.6
 set strap_pitch 10.0
 set strap_offset 2.5
 set strap_cut_pitch 0.114
+# M6 pads of the stacks under a 1.6 um M8 strap must stay under the deck's 0.64 um width
+set stack_max_rows 2
 
 # placement
 set place_density 0.70
@@ -79,7 +81,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 25
-set clock_max_slew 50
+set clock_max_slew 40
 set clock_cluster_size 30
 set clock_cluster_diameter 50
 set hold_margin 10

@@ -49,7 +49,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.3]
 load_ff = 10
 
 # shift budgets: the wide interfaces keep their functional ones, and scan has 4 ns
