@@ -65,3 +65,14 @@ stage did not produce the figure.
      - -
      - -
      - r04_power_grid.rst
+   * - r05
+     - 62df54e
+     - final layout and GDS, whole sign-off run (FAIL)
+     - -1.9
+     - -1.9
+     - +3.9
+     - 0
+     - 769 deck markers, 0 router
+     - 104,842
+     - 18,606
+     - r05_second_signoff.rst
