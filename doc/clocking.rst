@@ -24,8 +24,11 @@ flow   ``ilf_flow.sdc``         666.67 ps   10,000 ps     free
 
 The flow mode is used by synthesis and layout only. It leaves ``scan_en`` and
 ``scan_in`` free, so the scan paths are timed against the core clock and their
-hold is repaired together with the functional paths. Sign-off times func and
-shift.
+hold is repaired together with the functional paths. The chain ends
+(``scan_in`` and ``scan_out``) carry the shift mode's minimum delay of 0 and
+no maximum, so repair pads their hold as shift needs it and leaves their setup
+to shift. Before this r03 failed hold in shift at ``scan_in`` by up to 46 ps.
+Sign-off times func and shift.
 
 Both clocks carry 20 ps of setup and 8 ps of hold uncertainty in all modes.
 
@@ -42,9 +45,19 @@ SRAM macros            0.90 early, 1.10 late
 ====================== ====================================================
 
 The SRAMs have only a typical timing view and take twice the cell derate.
-Every path through an SRAM is an estimate until a slow and a fast view exist. Synthesis and placement time the SS corner only. Hold at SS and FF is
-timed and repaired from the clock tree onwards, and no recorded run has
-reached that stage yet.
+Every path through an SRAM is an estimate until a slow and a fast view exist.
+Synthesis and placement time the SS corner only. Hold at SS and FF is timed
+and repaired from the clock tree onwards.
+
+========================= ============= ============
+figure                    r03           r05
+========================= ============= ============
+setup WNS, func, SS       -6.3 ps       -1.9 ps
+hold WNS, SS and FF       -45.7 ps      +3.9 ps
+========================= ============= ============
+
+The r03 hold miss was at ``scan_in`` in shift and the r05 setup miss at the
+parameter register's clock gate. Both are described below with their fixes.
 
 Port budgets
 ============
@@ -66,6 +79,8 @@ ports                                   dir   mode   delay (max)   inside
 ``ring_out_valid``, ``ring_out_data``   out   both   4,000 ps      5,980 ps
 ``scan_in``                             in    shift  4,000 ps      5,980 ps
 ``scan_out``                            out   shift  4,000 ps      5,980 ps
+``scan_out[0:6]``                       out   func   300 ps        346.67 ps
+``scan_out[7]``                         out   func   300 ps        9,680 ps
 ======================================= ===== ====== ============= ===========
 
 The minimum delay is 0 on every port, so hold at a port register is checked
@@ -76,18 +91,60 @@ outputs 10 fF.
 
 Every input of a wide interface lands in a register at the west edge, and
 ``in_ready``, ``par_ready``, ``out_valid`` and ``out_data`` come straight from
-registers. The exception is ``out_ready``, which drives the load enables of
+flip-flops. The exception is ``out_ready``, which drives the load enables of
 the output register and the FIFO directly, because a registered ready would
 repeat or drop a beat (design review R2). It has 346.67 ps to reach the enable
 pins of those clock gates and flip-flops. A registered copy of it returns the
 FIFO credits to the sequencer.
 
+A clock gate sees the clock earlier than the registers it drives, so a port
+that reaches a gate enable has less than its budget. ``par_valid`` fed the
+parameter register's gate and missed by 1.9 ps in r05, the one failing
+endpoint of 63,032. That gate now opens on the registered ``par_ready`` alone,
+and ``par_valid`` only sets the valid flag, so no ``par_`` input reaches a gate
+enable. ``in_valid`` still enables the input register's gate, with
+379.67 ps, and ``out_ready`` the output gates, with 346.67 ps. Neither missed
+in r05.
+
+In functional mode ``scan_out`` shows the last flip-flop of a chain, which
+nothing outside samples. It still takes the loop filter's 300 ps, counted from
+its own chain's clock, so that every output is constrained. A false path on it
+matched no path and left the outputs unconstrained in r03, and a zero budget
+failed sign-off's SDC check in r05.
+
 The delays are taken from the register whose clock arrival is closest to the
 mean arrival of its clock, through the sign-off command's SDC procedures that
 ``constraints/ilf.sdc`` sources. The insertion delay of the clock tree
-therefore does not count against a budget. Before the tree is built the clocks are ideal and
-the reference is the clock port. The constraints are read again after the
+therefore does not count against a budget. Before the tree is built the
+clocks are ideal and the reference is the clock port. The constraints are read again after the
 tree is built so that the reference follows it.
+
+Lane pipeline
+=============
+
+Each lane takes one window a cycle in three register stages, and the output
+stage merges the six lanes. The window unit holds the centre sample once for
+each filter (twice for the bilateral filter, one copy for each half of the
+diamond), so that no copy drives the whole lane. The CC-SAO class sources and
+the filter enables are decoded once a CTU into the lane context.
+
+========= ============================ ======================== ============================== ==========================
+stage     bilateral                    SAO                      CC-SAO                         sample
+========= ============================ ======================== ============================== ==========================
+1         differences and term         edge or band category    class from the band bits and   centre copied
+          lookup, both signs at once                            the edge class, read request
+2         sum of the twelve terms      offset selected          table read at the class        SAO offset added
+3         strength and rounding                                 the CTU's set from the read    CC-SAO offset added
+                                                                data
+output                                                                                         bilateral offset added,
+                                                                                               clip, output register
+========= ============================ ======================== ============================== ==========================
+
+The table read arrives late in the third stage, so only the low byte of the
+CC-SAO add waits for it and the high bits are chosen from three sums formed
+early. With these stages the synthesis estimate went from a miss of 93 ps to
+a margin of 2 ps (commit 62df54e), and r05 had no setup miss inside the lanes
+or the merge.
 
 Timing exceptions
 =================
@@ -103,9 +160,6 @@ exception                                 modes   reason
 ``set_case_analysis 1`` on ``scan_en``    shift   every flip-flop takes its scan input
 ``set_case_analysis 0`` on ``scan_in``    func    with ``scan_en`` low no register reads
                                                   ``scan_in``, and it is held low
-false path to ``scan_out``                func    ``scan_out`` only shows the last
-                                                  flip-flop of a chain, which nothing
-                                                  outside samples
 max delay 666.67 ps from ``rst_n`` and    all     each reset is asynchronous and enters a
 ``ring_rst_n``, no hold check                     three-stage synchronizer
 max delay 666.67 ps from ``ring_clk`` to  all     each crossing path ends in a two-stage
@@ -119,10 +173,18 @@ The core loads the held address and data at least two ``clk`` periods after
 the request reaches its synchronizer, and the ring node loads the answer at
 least two ``ring_clk`` periods after the acknowledge reaches its own.
 
-Sign-off's crossing check reads the same schemes from ``signoff/ilf.toml``: a
-reset scheme for both resets in func, a synchronizer for request and
-acknowledge, and a qualified scheme for the held address, data and answer
-status.
+Sign-off's crossing check reads the same schemes from ``signoff/ilf.toml``.
+
+============================================== =============== =====================================
+signals                                        scheme          reason
+============================================== =============== =====================================
+``rst_n``, ``ring_rst_n``                      reset, func     three-stage synchronizer in each
+                                                               clock domain
+``u_ring_node.request``                        synchronizer    ``u_config.u_request_sync``
+``u_config.acknowledge``                       synchronizer    ``u_ring_node.u_acknowledge_sync``
+request address, data and direction            qualified       held while ``request`` is high
+answer status and read data                    qualified       held while ``acknowledge`` is high
+============================================== =============== =====================================
 
 Resets
 ======
@@ -135,9 +197,9 @@ reset.
 ====================== ====================== ============ ====================================
 synchronizer           input                  clock        resets
 ====================== ====================== ============ ====================================
-``u_core_reset``       ``rst_n``              ``clk``      the core: streams, sequencer,
+``u_core_reset``       ``rst_n``              ``clk``      the core (streams, sequencer,
                                                            lanes, output, configuration
-                                                           registers and commit state
+                                                           registers and commit state)
 ``u_ring_reset``       ``ring_rst_n``         ``ring_clk`` the ring node and the ring side of
                                                            the crossing
 ``u_ring_reset_core``  ``ring_rst_n``         ``clk``      the core side of the crossing
@@ -148,10 +210,12 @@ reset. It keeps running through a core reset and answers each request as
 refused from the core's reset state, so the ring is always answered. The ring
 domain has no copy of the core reset because it does not need one.
 
-``in_ready``, ``par_ready`` and ``out_valid`` fall at the edge at which the
-core reset takes effect, and ``ring_out_valid`` at the edge at which the ring
-reset takes effect, so no port accepts or offers a transfer while the logic
-behind it is in reset.
+``in_ready``, ``par_ready`` and ``out_valid`` are flip-flops that take the
+second stage of ``u_core_reset``, which is the value its last stage takes at
+the next edge. They therefore fall at the edge at which the core reset takes
+effect without waiting behind the reset's own buffer tree.
+``ring_out_valid`` falls at the edge at which the ring reset takes effect, so
+no port accepts or offers a transfer while the logic behind it is in reset.
 
 A reset takes effect at the third rising edge that samples it low and ends at
 the third that samples it high. The minimum lengths are the specification's.
@@ -211,7 +275,8 @@ the lane gate
 lane context                            1 a lane      CTU change-over or reset
 window registers                        1 a lane      window load
 row storage and column buffer entries   1 an entry    write of that entry
-input register, parameter queue         1 each        a transfer
+input register                          1             a transfer
+parameter queue                         1             the queue is free
 line-buffer requests and read data      1 a register  its load
 output FIFO entries, output register    1 an entry    push, or load of the output
 configuration registers                 1 a register  write or reset
@@ -224,8 +289,12 @@ A bilateral filter of strength 0 and an SAO filter of type off count as
 disabled too. The clock of a disabled filter is stopped, its registers hold,
 its logic does not toggle, and its offset enters the sum as zero. The
 flip-flops left ungated are the handshakes, synchronizers, stage valids, FIFO
-pointers and counters, and the sequencer state. The share of gated flip-flops has not
-been measured yet (see Verification).
+pointers and counters, the CC-SAO read flags and the sequencer state.
+
+The gated share was 99.59% (30,316 of 30,442 flip-flops) on the synthesized
+netlist of commit 62df54e, which r05 built, and 99.58% on that of commit
+1c5d59d, before the lane stages were shortened. The 126 ungated flip-flops are the reset synchronizers, the
+picture-end delay line, the ring node's marks and the other control above.
 
 Scan
 ====
@@ -259,13 +328,27 @@ Clock tree
 The tree is built from LVT buffers, a ``BUFx16f_ASAP7_75t_L`` at the root
 and ``BUFx12`` and ``BUFx12f`` below it, with a skew bound of 25 ps and
 clusters of at most 30 sinks within 50 um. The SRAM clock pins are taken off
-the clock net before the tree is built and joined to the nearest leaf of the
+the clock net before the tree is built and hung on the nearest leaf of the
 register tree afterwards. A separate tree for the macros would arrive far from
 the registers that launch and capture the SRAM paths. Clock wires are
 estimated on M5, because the kit's default clock wire resistance is far above
-that of the layers the clock uses. Setup and hold are then repaired with a
-margin of 10 ps each.
+that of the layers the clock uses.
 
-No run with a built tree is recorded yet, and runs r01 and r02 used ideal
-clocks. Skew, insertion delay and the mean arrival that the port delays refer
-to are open, and so is hold at both corners.
+After the SRAM pins join, the clock nets are held to a transition of 40 ps at
+SS and repaired, because sign-off holds every clock pin to 60 ps at TT. The
+bound was 50 ps after r03, where two pins on a leaf that had taken a CC-SAO
+SRAM's clock pin reached 68.8 ps. In r05 four pins of the ring request
+synchronizer on an ungated leaf still reached 67.2 ps, and the bound went to
+40 ps. Setup and hold are then repaired with a margin of 10 ps each.
+
+=============================== ========= =========
+figure                          r03       r05
+=============================== ========= =========
+clock latency                   330 ps    338 ps
+skew                            85 ps     105 ps
+port skew                       27 ps     27 ps
+worst clock pin slew at TT      68.8 ps   67.2 ps
+=============================== ========= =========
+
+No whole sign-off run has yet checked the 40 ps bound, the parameter gate
+change or the ``scan_out`` budget in functional mode.

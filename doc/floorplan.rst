@@ -14,8 +14,8 @@ chroma bank.
 The floorplan is built by ``flow/floorplan.tcl``, ``flow/macros.tcl``,
 ``flow/pins.tcl`` and ``flow/pdn.tcl`` from the values in
 ``flow/settings.tcl``. Each script finds its objects by query and uses no
-fixed coordinates. The figures below are
-those of runs r01 and r02 (see ``runs/``) unless a derivation is given.
+fixed coordinates. The figures below are those of run r05 (see ``runs/``)
+unless another run or a derivation is given.
 
 Outline
 =======
@@ -27,30 +27,33 @@ them after the floorplan, because the swap happens inside the outline.
 ====================================================== ==============
 item                                                   value
 ====================================================== ==============
-standard cells after synthesis (r01)                   13,269 um2
-standard cells with scan flip-flops (r01)              15,809 um2
+standard cells after synthesis                         13,891 um2
+standard cells with scan flip-flops                    16,111 um2
 line-buffer SRAMs, 10 x 16.72 x 84 um                  14,045 um2
 offset SRAMs, 6 x 8.36 x 42 um                         2,107 um2
-cells and SRAMs                                        31,961 um2
-core at 63%                                            50,732 um2
-die, width rounded up to a multiple of 0.27 um         162.54 x 325.08 um
-core, 2.16 um inside the die on each side              158.22 x 320.76 um
-core area                                              50,751 um2
+cells and SRAMs                                        32,263 um2
+core at 63%                                            51,211 um2
+die, width rounded up to a multiple of 0.27 um         163.35 x 326.70 um
+core, 2.16 um inside the die on each side              159.03 x 322.38 um
+core area                                              51,268 um2
 ====================================================== ==============
 
-The SRAM sizes are those of the kit's LEF abstracts. Scan growth is 2,540 um2,
-19% of the synthesized cell area, for 30,115 registers. The first estimate was
-13,230 um2 of cells with scan (design review R7), and the outline has grown
-from the 153 x 305 um first assumed. The die width is a multiple of 0.27 um so
-that the core holds whole sites and rows.
+The cell areas are those of the synthesized netlist of commit 62df54e, which
+r05 built, with 79,531 cells and 30,442 registers. The SRAM sizes are those of
+the kit's LEF abstracts. Scan growth is 2,220 um2, 16% of the synthesized cell
+area. The die width is a multiple of 0.27 um so that the core holds whole
+sites and rows.
 
-The first placement (r02) reached 64.4% utilization after repair. The
-floorplan check holds the setting at 63% and the placed share to at most 72%.
-Until RTL freeze the outline follows each synthesis. At RTL freeze it is fixed
-together with the pin order.
+The outline has grown with each synthesis, from the 153 x 305 um first assumed
+(design review R7) to 162.54 x 325.08 um in r01 and to 163.35 x 326.70 um in
+r05. It is fixed together with the pin order at RTL
+freeze and until then follows each synthesis.
 
 Note that 63% counts the SRAMs as fully used. The standard cells alone fill
-15,809 of the 34,599 um2 that the SRAMs leave free, which is 46%.
+16,111 of the 35,116 um2 that the SRAMs leave free, which is 46%. After
+placement, clock tree and repair r05 had 18,606 um2 of cells, 68.1%
+utilization by the same count. The floorplan check holds the setting at 63%
+and the placed share to at most 72%.
 
 Macro placement
 ===============
@@ -70,19 +73,19 @@ The line-buffer SRAMs have their pins on the left edge in R0 (M4). The west
 macro of each bank faces the west strip, and the other four pair up as MY and
 R0 across a common 10 um pin channel, with their backs 2 um apart. The bank is
 5 x 16.72 + 2 x 10 + 2 x 2 = 107.6 um wide, which leaves a west strip of
-158.22 - 107.6 = 50.62 um beside each bank. Between the banks the middle band
-is 320.76 - 2 x 84 = 152.76 um high.
+159.03 - 107.6 = 51.43 um beside each bank. Between the banks the middle band
+is 322.38 - 2 x 84 = 154.38 um high.
 
 The line buffer is written and read in a few percent of the cycles, and the
 banks can stand away from the pins. Its long wires get register stages in the
 line-buffer bank logic and never sit on the latency path.
 
-Offset copy k serves lane k and is placed in row k/2 from the north, with
-even copies in the west column and odd copies in the east column. Lanes 0 to 3 are
+Offset copy k serves lane k and is placed in row k/2 from the north, with even
+copies in the west column and odd copies in the east column. Lanes 0 to 3 are
 the luma lanes and lanes 4 and 5 the Cb and Cr lanes, and the chroma tables
-sit in the south row. The two columns are 2 x 8.36 + 10 = 26.72 um wide together.
-The four vertical gaps above, between and below the three rows are each
-(152.76 - 3 x 42) / 4 = 6.69 um.
+sit in the south row. The two columns are 2 x 8.36 + 10 = 26.72 um wide
+together. The four vertical gaps above, between and below the three rows are
+each (154.38 - 3 x 42) / 4 = 7.1 um, rounded to the row grid.
 
 Channels and halos
 ==================
@@ -98,7 +101,7 @@ tap distance               25 um     well taps in every row
 ========================== ========= ===============================================
 
 Row pieces narrower than 12 um are removed, so the pin channels and back gaps
-hold no cells and keep their tracks for the SRAM pins. The 6.69 um gaps between
+hold no cells and keep their tracks for the SRAM pins. The 7.1 um gaps between
 the stacked offset SRAMs are not cut by rows and can hold cells.
 
 Pins
@@ -123,10 +126,11 @@ south  53    M5     west to east: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid`
 
 The west pins are spread over the whole core height on the 0.048 um track
 grid. The pitch is the largest whole number of tracks that fits, which is 34
-tracks (1.632 um) for 320.76 um and 192 pins, and the group is centred. The
-south pins run east from the core's west edge to 10 um short of the chroma
-bank, at no more than 2 um pitch. With the r01 outline that strip is 40.62 um,
-so the pitch is 15 tracks (0.72 um) and the 53 pins take 38.2 um.
+tracks (1.632 um) for 322.38 um and 192 pins, and the group of 311.7 um is
+centred. The south pins run east from the core's west edge to 10 um short of
+the chroma bank, at no more than 2 um pitch. With the r05 outline that strip
+is 41.43 um, so the pitch is 16 tracks (0.768 um) and the 53 pins take
+40.7 um.
 
 The north and east edges carry no signal pins.
 
@@ -147,17 +151,20 @@ ring node and configuration                        south edge, west of the chrom
 
 The window unit takes the whole west side because the row storage and column
 buffer alone need about 7,800 um2 before routing, too dense for the west half
-of the middle band (design review R6). The west strip gives 2 x 50.62 x 84 = 8,504 um2
-beside the banks, and the middle band 158.22 x 152.76 = 24,170 um2, of which
-the offset columns take 26.72 x 152.76 = 4,082 um2.
+of the middle band (design review R6). The west strip gives
+2 x 51.43 x 84 = 8,640 um2 beside the banks, and the middle band
+159.03 x 154.38 = 24,551 um2, of which the offset columns take
+26.72 x 154.38 = 4,125 um2.
 
-No region or fence is set in the flow today. Global placement is timing driven
-at a target density of 0.70 and puts the units where their connections pull
-them. The density and congestion maps of a placement have not been recorded,
-and whether the window unit and lanes land as intended is open. The round trip
-through the lanes has its cost in run r02, where the merge from the east lanes
-to the output register on the west edge is among the three worst path groups
-(14 cells).
+No region or fence is set in the flow. Global placement is timing driven at a
+target density of 0.70 and puts the units where their connections pull them.
+The round trip through the lanes is paid in the output stage, because each
+lane returns one sum to the west edge. The SAO and CC-SAO offsets are added to
+the sample inside the lane, so only the bilateral add and the clip lie between
+the lane's last register and the output register. In r05 no path of that
+stage was among the misses. The density and congestion maps of a placement
+have not been recorded, and whether the window unit and lanes land as
+intended is open.
 
 Power grid
 ==========
@@ -166,7 +173,8 @@ Power grid
 layer        use                          width     pitch      extent
 ============ ============================ ========= ========== ========================
 M1, M2       VDD and VSS rails            0.018 um  row        every row
-M5           VDD and VSS rail straps      0.12 um   2.976 um   the whole core
+M5           VDD and VSS rail straps      0.12 um   2.976 um   the whole core and
+                                                               over every SRAM
 M8           VDD and VSS straps           1.6 um    10 um      the whole core
 M9           VDD and VSS straps, pins     1.6 um    10 um      the whole core
 ============ ============================ ========= ========== ========================
@@ -178,12 +186,22 @@ narrow M5 straps, with via stacks from M2 to M5 and from M5 to M8, and M8
 joins M9 with cuts at 0.114 um pitch. Over each SRAM an M5 grid of the same
 straps crosses the macro's M4 supply pins and joins the M8 straps above.
 
-The M5 straps are needed because M8 runs parallel to the M2 rails. A stack
-from a rail would have to pass through the M8 straps of the grid, and the grid
-generator places no via through a layer of its own grid, so M8 over the rows
-could not be joined to the rails directly. The M5 straps are the one
-departure from supply wiring on M1, M2, M8 and M9. With a VDD and a VSS strap
-of 0.12 um in every 2.976 um they cover about 8% of M5, which the signal
+The stacks from M5 to M8 hold at most two rows of cuts. With the full 1.6 um
+of an M8 strap the stack's M6 pad was wider than the 0.64 um that the DRC deck
+allows, which gave 769 markers in r05, one at every M5 strap under an M8
+strap.
+
+Departure from the supply layers
+--------------------------------
+
+The requirement places power on M8 and M9 only, above the M1 and M2 rails,
+and the M5 rail straps depart from it. M8 runs parallel to the M2 rails, and
+the grid generator builds no stack through a layer that holds straps of the
+same grid, so M8 straps over the rows cannot be joined to the rails below
+them. Run r04 found this after the first grid had left every SRAM VDD pin
+floating, and narrow M8 straps over each rail and an M3 bridge failed the same
+way. The M5 straps carry the rails up to M8 instead. With a VDD and a VSS
+strap of 0.12 um in every 2.976 um they cover about 8% of M5, which the signal
 router loses. The M8 and M9 straps meet design review R5, which asks for
 straps of 1.6 um or wider at most 30 um apart.
 
@@ -195,7 +213,7 @@ both directions, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from
 the die's lower-left corner and VSS pads offset by 25 um in x and y.
 ``scripts/power_sources.py`` models each pad as points 4 um apart along the M9
 straps of its net that lie under it, and writes them into
-``signoff/ilf_power.toml`` (``make power-sources``). With the r01 outline 28
+``signoff/ilf_power.toml`` (``make power-sources``). With the r05 outline 28
 VDD pads and 18 VSS pads lie over straps of their net. Two straps of a net
 pass under each pad, with four points on each, except under the seven VDD
 pads on the east edge, which catch one strap.
@@ -211,22 +229,28 @@ offset SRAMs, 6 x 1.2 mW (estimate)              7.2 mW
 standard cells at full load (planning estimate)  about 100 mW
 total                                            about 137 mW
 current per rail at 0.7 V                        196 mA
-power density over 0.0508 mm2                    2.7 W/mm2
+power density over 0.0513 mm2                    2.7 W/mm2
 current per VDD pad, 28 pads                     7.0 mA
 current per VSS pad, 18 pads                     10.9 mA
 limit, 3% of 0.7 V                               21 mV
 ================================================ ==================
 
-The SRAM figures are the specification's estimates. The standard-cell figure
-is the planning estimate used in design review R5 and will be replaced by the
-power of the routed design. The review found that one source point per bump
-scales to about 5% at 3.05 W/mm2. At the 2.7 W/mm2 of the r01 outline the same
+The SRAM figures are the specification's estimates. The review found that one
+source point per bump scales to about 5% at 3.05 W/mm2. At 2.7 W/mm2 the same
 scaling gives about 4.4%, which is why each pad is modelled by points along a
-strap. No IR run is recorded yet, and the margin against 3% is open.
+strap.
 
-The 3% holds for the drop inside the block, from the source points down to the
-cells. The drop in the bumps and the package is the chip's, and the two add
-(see Integration).
+================================================ =============================== =====
+analysis                                         drop                            run
+================================================ =============================== =====
+flow, placed, 100 mW of cells spread by area     0.82% on VDD, 1.29% on VSS      r04
+sign-off, routed, workload power                 1.64% (11.5 mV), worst rail     r05
+================================================ =============================== =====
+
+The sign-off figure rests on the SRAMs' estimated power and is an estimate as
+well. The 3% holds for the drop inside the block, from the source points down
+to the cells. The drop in the bumps and the package is the chip's, and the two
+add (see Integration).
 
 Routing layers
 ==============
@@ -244,4 +268,4 @@ M8, M9    supply straps only
 
 The top signal layer is M7 and the top supply layer M9, as the specification's
 limits state. The floorplan check fails a design with a signal pin above M7 or
-a supply wire outside M1, M2, M8 and M9.
+a supply wire outside M1, M2, M5, M8 and M9.

@@ -12,12 +12,14 @@ Juliett-ILF specification    ``specification.rst``         the function, output 
                                                            throughput and latency
 Interface                    ``interface.rst``             ports, streams, parameter word, ring packets,
                                                            registers and where requests meet
-Floorplan                    ``floorplan.rst``             outline, macros, pins, regions, power grid and
-                                                           IR budget, routing layers
-Clocking                     ``clocking.rst``              clocks and modes, port budgets, exceptions,
-                                                           resets, the ring crossing, clock gating, scan
+Floorplan                    ``floorplan.rst``             outline, macros, pins, regions, power grid,
+                                                           IR budget and drop, routing layers
+Clocking                     ``clocking.rst``              clocks and modes, port budgets, lane pipeline,
+                                                           exceptions, resets, the ring crossing, clock
+                                                           gating, scan, clock tree
 Verification                 ``verification.rst``          reference model, testbench runs, figures, the
-                                                           project's scripts, sign-off and status
+                                                           project's scripts, sign-off and the status of
+                                                           each check by run
 Integration                  ``integration.rst``           hand-off views, pins, clocks, reset sequence,
                                                            ring, scan, supply and open items
 Design review                ``design_review.rst``         the review findings with their fixes and cover

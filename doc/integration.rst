@@ -15,7 +15,7 @@ Hand-off views
 ================ ================================== ================ ===============
 view             file                               made by          state
 ================ ================================== ================ ===============
-layout           ``build/ilf/6_final.gds``          ``make gds``     not recorded
+layout           ``build/ilf/6_final.gds``          ``make gds``     r05, fails DRC
 abstract         ``build/ilf/views/ilf.lef``        ``make views``   not recorded
 timing, SS       ``build/ilf/views/ilf_ss.lib``     ``make views``   not recorded
 timing, FF       ``build/ilf/views/ilf_ff.lib``     ``make views``   not recorded
@@ -45,8 +45,8 @@ The west edge carries 192 pins on M4 and the south edge 53 pins on M5, in the
 order of ``constraints/pin_order.txt``. The north and east edges have no
 signal pins. Floorplan gives the order, pitch and layers. The pin order is
 frozen with the RTL, and the block is only handed off with the pin order
-unchanged since then. The outline is not frozen yet. Run r01 gives
-162.54 x 325.08 um, and the outline follows each synthesis until RTL freeze.
+unchanged since then. The outline is not frozen yet. Run r05 gives
+163.35 x 326.70 um, and the outline follows each synthesis until RTL freeze.
 
 The supply pins are the M9 straps, which run the full core height with a VDD
 and a VSS strap alternating every 5 um.
@@ -64,7 +64,8 @@ Clocks
 groups, and ``ring_clk`` (100 MHz) on the south edge. The two are asynchronous,
 and no phase relation is assumed. In scan shift both run at 10 ns. Both clocks
 must run while either reset is asserted. The block's clock tree starts at
-each clock pin, and its insertion delay is in the Liberty views.
+each clock pin, and its insertion delay will be in the Liberty views. In r05
+the core clock had 338 ps of latency and 105 ps of skew.
 
 Reset sequence
 ==============
@@ -113,7 +114,9 @@ chain     clock         ports                                 length
 
 In shift ``scan_en`` is held at 1 and both clocks run at 10 ns, with 4 ns of
 external delay on ``scan_in`` and ``scan_out``. In functional mode
-``scan_en`` and ``scan_in`` must be held low, and ``scan_out`` is not timed.
+``scan_en`` and ``scan_in`` must be held low. ``scan_out`` then carries a
+300 ps output budget so that every output is constrained, but nothing outside
+needs to sample it.
 The SRAMs are disabled while ``scan_en`` is high, so the chains do not test
 them, and the block has no memory test of its own. The chain lengths are known
 once the chains are stitched in a recorded run.
@@ -133,26 +136,30 @@ under the pads down to the cells. The drop in the bumps, the package and any
 chip wiring between them and the block adds to it and must fit the chip's
 share of the budget.
 
-The block's power is estimated at about 137 mW at full load, 196 mA for each
-rail at 0.7 V, of which the SRAMs take 37.2 mW (see Floorplan, IR budget). All
-of these figures are estimates. The standard-cell power of the routed block
-has not been measured yet.
+The grid was sized for about 137 mW at full load, 196 mA for each rail at
+0.7 V, of which the SRAMs take 37.2 mW by the specification's figures (see
+Floorplan, IR budget). Sign-off's power analysis of the routed block in r05
+gave 126.0 mW at the workload, 103.8 mW of it in the SRAMs, and a static drop
+of 1.64% (11.5 mV) at the worst rail. The SRAM share rests on their
+typical-only views and is an estimate, and so is the total.
 
 Open items
 ==========
 
-The recorded runs reach placement with ideal clocks (r02). These are open:
+The second whole sign-off run (r05) ended in SIGNOFF FAIL. Its four misses
+below have fixes in later commits that no whole sign-off run has checked yet,
+and the other items are open as well:
 
-- the clock tree, routing, extraction, hold at SS and FF, and a whole
-  sign-off run
-- the three path groups that had no margin left for the clock tree and wires
-  at placement (r02), which are the bilateral adder stage, the window
-  registers into the bilateral and SAO index stage, and the merge from the
-  east lanes to the output register, until a run records their fix
-- the static IR drop of the routed block on the current grid
-- the power ratios, gated share, SLVT share and chain lengths of the routed
-  block
-- the scan shift and four-state checks on a netlist of the block
+- setup at the parameter register's clock gate (-1.9 ps in r05), fixed in
+  the RTL
+- clock pin slew at TT (67.2 ps against 60 in r05), with the tree now built
+  to 40 ps
+- the ``scan_out`` budget in functional mode (a zero budget in r05), now
+  300 ps
+- 769 DRC markers for the M6 width at the M5 to M8 stacks (r05), with the
+  stacks now held to two rows of cuts
+- the power ratios, and the gated share, SLVT share, scan shift and chain
+  lengths of a final netlist within a recorded run
 - the density and congestion maps of a placement, against the regions in
   Floorplan
 - the hand-off views, and the frozen outline

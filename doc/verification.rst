@@ -32,8 +32,9 @@ the three streams and the ring, and in each run it checks that:
 - every output beat taken matches the model, in the specification's order,
   and no beat is lost or repeated
 - ``out_valid`` and ``out_data`` hold until the beat is taken
-- ``in_ready``, ``par_ready`` and ``out_valid`` are low while the core is in
-  reset, and no stream control or offered ``out_data`` is unknown after it
+- ``in_ready``, ``par_ready`` and ``out_valid`` are low from the cycle after
+  the third rising edge that samples the core reset low until it ends, and no
+  stream control or offered ``out_data`` is unknown after it
 - each passing flit leaves ``ring_out`` 8 ``ring_clk`` cycles after it
   arrived, and each response carries the expected type, node, status, tag,
   address and data, busy answers included
@@ -76,8 +77,8 @@ configuration   6     reset values, unmapped addresses and kinds, read-back of t
                       (review R8)
 picture_edges   7     high-contrast luma rows where the last group row reloads, in
                       full and short CTUs (review R1)
-column_59       8     a picture 60 CTUs wide, which writes the last words of the line
-                      buffer
+column_59       8     a picture 60 CTUs wide, a full CTU row and a short one below it,
+                      so every line-buffer SRAM is written and read back
 full_tables     9     all 256 entries of each offset table, classes wider than eight
                       bits, random enables
 =============== ===== ==================================================================
@@ -94,7 +95,8 @@ The workload prints two figures, which sign-off holds to the specification's
 limits as ``bench_ctu_cycles`` (at most 4,300) and ``bench_latency_cycles``
 (at most 10).
 
-Both figures are defined in the specification (Throughput and latency). For
+Run r03 recorded 4,227 and 10, and r05 passed the same check. Both figures
+are defined in the specification (Throughput and latency). For
 ``ctu_cycles`` the testbench notes the cycle in which the first beat of each
 CTU is taken and keeps the largest difference between two consecutive full
 CTUs of one picture. A full CTU is expected to take 63 x 64 = 4,032 cycles for
@@ -105,9 +107,10 @@ every third cycle and 3 for the final windows. That is 4,227 cycles, 73 cycles
 For ``latency_cycles`` the testbench takes, for each output beat, the cycle in
 which ``out_valid`` first shows it less the cycle in which the input beat that
 completed its window was taken, and keeps the largest. A single window takes
-five cycles from the input register to the output register. At the final beat
-of a CTU six windows enter the lanes one per cycle, and the figure is expected
-to be exactly 10. There is no margin, and any added stage breaks the limit.
+five cycles from the input register to the output register, three of them in
+the lanes (see Clocking, Lane pipeline). At the final beat of a CTU six
+windows enter the lanes one per cycle, and the figure is expected to be 10.
+There is no margin, and any added stage breaks the limit.
 
 The workload, sao_only and idle runs also print ``traffic_start_ns`` and
 ``traffic_end_ns``, which bound the window over which power is taken. The
@@ -138,7 +141,7 @@ fails.
      - ``scripts/scan_shift_sim``
      - ``scan-sim``
      - ``scan_chain_skip``
-     - the case only
+     - on the final netlist
    * - four-state reset
      - ``scripts/check_reset_x.py``
      - ``check-reset-x``
@@ -176,7 +179,8 @@ targets:
   orientations, and six offset SRAMs in two columns on the east edge
 - no cell in a halo or pin channel
 - each pin on its edge, in the frozen order
-- signals at M7 or below, and supply wires on M1, M2, M8 and M9 only
+- signals at M7 or below, straps on M8 and M9, and supply wires on M1, M2,
+  M5, M8 and M9 only (see Floorplan for the M5 rail straps)
 - each flip-flop a scan flip-flop in one chain only, with chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``
 
@@ -190,6 +194,19 @@ SAO-only runs with that of the workload, against 15% and 50%, with SRAM power
 reported apart as an estimate. The SLVT share counts cells, with fill, taps
 and SRAMs left out, against 28%. The gated share counts the flip-flops whose
 clock comes from a clock gate, against 90%.
+
+======================================= ============================= ===================================
+check                                   netlist                       result
+======================================= ============================= ===================================
+four-state reset                        synthesized, commit 8639b90   no control output unknown
+SLVT share                              synthesized, commit 8639b90   3.5% of cells
+gated share                             synthesized, commit 1c5d59d   99.58% (29,986 of 30,112)
+gated share                             synthesized, commit 62df54e   99.59% (30,316 of 30,442)
+scan shift                              routed, commit 375bdda        all eight chains pass
+======================================= ============================= ===================================
+
+These results were taken on the netlists of the commits named, outside a whole
+sign-off run. Commit 62df54e is the design of r05.
 
 Sign-off
 ========
@@ -206,39 +223,80 @@ these checks.
 
 CI runs ``make test``, which runs these in turn:
 
-- the lock, design and bench checks of sign-off
-- the flow through placement, and sign-off's early check on the placed DEF
-- the floorplan check, the four-state check, the SLVT and gated shares
-- the failing case of each project script
+- the lock, design, bench, coverage and mutant checks of sign-off
+- the flow through the final layout, and sign-off's early check on the placed
+  DEF
+- sign-off's placement, macro, grid, routing, constraint, exception, slack and
+  electrical checks on the final layout
+- the equivalence proof of the final netlist against the RTL
+- the floorplan check, the scan shift simulation, the four-state check, the
+  SLVT and gated shares, and the failing case of each project script
 
-A whole sign-off run, which rebuilds all stages to GDS, runs outside CI.
-Misses that may land stand in ``signoff/pending`` with their figures, and
-that list is empty today.
+``make signoff`` runs outside CI. It rebuilds every stage to GDS and the
+hand-off views, runs the whole sign-off, and then runs the project's scripts
+on the result, the power ratios included. Misses that may land stand in
+``signoff/pending`` with their figures, and that list is empty today.
 
 Status
 ======
 
-A result counts here only when ``runs/`` holds a record of it.
+A result counts here only when ``runs/`` or a commit named here holds a record
+of it. Runs r01 and r02 were the trial synthesis and placement. Runs r03 and
+r05 are whole sign-off runs, and both ended in SIGNOFF FAIL, with 19 and 24
+checks passed.
 
-=================================================== ==========================================
-item                                                state
-=================================================== ==========================================
-synthesis                                           r01: 76,893 cells, 13,269 um2, SLVT 3.1%
-                                                    of cells, estimated WNS -122 ps
-placement                                           r02: WNS +11 ps, TNS 0, 64.4%
-                                                    utilization, ideal clocks, chains not
-                                                    stitched, hold not run
-model self-test, testbench on the RTL               no run recorded
-four-state check, SLVT and gated shares on the      no run recorded
-synthesized netlist
-clock tree, routing, extraction, hold at SS and FF  no run recorded
-scan shift on the final netlist                     no run recorded
-gate-level testbench, equivalence                   no run recorded
-IR drop, DRC, LVS                                   no run recorded
-power ratios, SLVT and gated shares after routing   no run recorded
-whole sign-off                                      no run recorded
-=================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-The SLVT share of r01 is taken from synthesis and will change with timing
-repair. Every figure that rests on an SRAM path or on SRAM power is an
-estimate, because the SRAMs have only a typical view and estimated power.
+   * - item
+     - r03 (commit 375bdda)
+     - r05 (commit 62df54e)
+   * - testbench on the RTL, gate-level testbench
+     - pass, ``ctu_cycles`` 4,227, ``latency_cycles`` 10
+     - pass
+   * - coverage of lines and branches
+     - 100%
+     - 100%
+   * - mutants caught (at least 85%)
+     - 21 of 30, 70%, fail
+     - 27 of 30 over all modules, 17 of 20 in control logic
+   * - equivalence, LVS
+     - pass
+     - pass
+   * - crossings, structure
+     - fail, 17 unlisted crossings and 23 unread inputs
+     - pass
+   * - constrained outputs, exceptions, SDC
+     - fail, ``scan_out`` unconstrained and one exception unmatched
+     - constrained and exceptions pass, SDC fails on the zero ``scan_out``
+       budget
+   * - setup at SS
+     - -6.3 ps at the parameter register's clock gate
+     - -1.9 ps at the same gate, 1 of 63,032 endpoints
+   * - hold at SS and FF
+     - -45.7 ps at ``scan_in`` in shift
+     - +3.9 ps
+   * - clock pin slew at TT (at most 60 ps)
+     - 68.8 ps, 2 pins
+     - 67.2 ps, 4 pins
+   * - static IR drop (at most 3%)
+     - 154.8% on VDD, SRAM supply pins floating
+     - 1.64%
+   * - DRC
+     - 71,354 markers in the old grid's via arrays
+     - 769 M6 width markers at the M5 to M8 stacks
+   * - run record row (``runs/signoff.csv``)
+     - missing
+     - missing
+
+Every r05 miss has a fix in a later commit. The parameter register's gate
+opens on the registered ready alone, the clock tree is built to 40 ps, the
+``scan_out`` budget in functional mode is 300 ps, and the M5 to M8 stacks hold
+two rows of cuts. None of these fixes has been through a whole sign-off run
+yet. Also open are the power ratios, which need three sign-off power runs on
+the routed design, and the SLVT and gated shares and scan shift of a final
+netlist within a recorded run.
+
+Every figure that rests on an SRAM path or on SRAM power is an estimate,
+because the SRAMs have only a typical view and estimated power.
