@@ -69,8 +69,9 @@ set strap_width 1.6
 set strap_pitch 10.0
 set strap_offset 2.5
 set strap_cut_pitch 0.114
-# M6 pads of the stacks under a 1.6 um M8 strap must stay under the deck's 0.64 um width
-set stack_max_rows 2
+# four rows of cuts keep the M6 pads of the stacks under a 1.6 um M8 strap within
+# the deck's 0.64 um width, with twice the cuts of two rows for the SRAMs' drop
+set stack_max_rows 4
 
 # placement
 set place_density 0.70
