@@ -76,3 +76,14 @@ stage did not produce the figure.
      - 104,842
      - 18,606
      - r05_second_signoff.rst
+   * - r06
+     - edf1478
+     - final layout and GDS, whole sign-off run (FAIL, drop only)
+     - +2.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 104,259
+     - 18,526
+     - r06_third_signoff.rst
