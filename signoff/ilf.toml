@@ -6,6 +6,9 @@ workload = "test=workload"
 
 [power]
 workload = "$workload"
+# the sustained part of each run, after the ring has configured the block
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [files]
 synth = "build/ilf/1_synth.v"
