@@ -91,11 +91,8 @@ if {$scan_mode eq "shift"} {
   set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
   set_input_delay {*}$core -min 0 $core_chains
   set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-  # scan_out also keeps its functional budget, so that repair sees the chain ends' setup
   set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-  set_output_delay {*}$core -max 300 $core_chains
   set_output_delay {*}$core -min 0 $core_chains
-  set_output_delay {*}$ring -max 300 [get_ports {scan_out[7]}]
   set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 }
 

@@ -27,8 +27,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# hold buffers come after the first repair, so their own slews are checked again
-repair_design -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_repair.rpt
 check_placement

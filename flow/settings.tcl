@@ -89,7 +89,6 @@ set hold_margin 10
 
 # routing
 set routing_adjustment 0.25
-set slew_margin 10
 set diode_master ""
 
 # finishing
