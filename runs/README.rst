@@ -87,3 +87,14 @@ stage did not produce the figure.
      - 104,259
      - 18,526
      - r06_third_signoff.rst
+   * - r07
+     - 132d2de
+     - final layout and GDS, whole sign-off run (FAIL, three items)
+     - -79 (scan_out[4]); registers met
+     - -89
+     - +2.5
+     - 0
+     - 0
+     - 104,328
+     - 18,536
+     - r07_fourth_signoff.rst
