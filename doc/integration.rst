@@ -38,6 +38,17 @@ file takes the mean clock arrival from the sign-off command's SDC procedures,
 so it needs the sign-off installation to be read. The SDC written with the
 views has the reference registers resolved.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 818f330. The pin order of
+``constraints/pin_order.txt`` is part of the hand-off and does not change
+after the freeze. The outline follows from the area synthesized at that
+commit: 13,592 um2 of standard cells (79,827 cells), 16,140 um2 once the
+flip-flops are scan ones, and 16,152 um2 of SRAM, at 63% utilization and 2:1,
+which gives a core of 51,268 um2 and a die of 163.35 x 326.70 um. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Pins and edges
 ==============
 
