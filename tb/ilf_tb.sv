@@ -11,6 +11,8 @@ module ilf_tb;
   localparam int RING_RESET_CYCLES = 5;
   localparam int FAILURE_LIMIT = 20;
   localparam int DRAIN_LIMIT = 40000;
+  localparam int LAST_ROW_SPACING = 3;
+  localparam int LATENCY_LIMIT = 10;
   localparam realtime EVENT_DELAY = 0.001;
   localparam realtime RING_HALF = 5.0;
 
@@ -206,6 +208,7 @@ module ilf_tb;
   bit seen_out_valid = 0;
   logic [59:0] seen_out_data = '0;
   longint out_shown_cycle = 0;
+  longint last_accept_cycle = -1000;
 
   // core reset state
   bit core_in_reset = 1'b1;
@@ -341,6 +344,8 @@ module ilf_tb;
     window_of(source, rank, row, col);
     latency = int'(item.cycle - beat_cycle[index]);
     if (latency > latency_max) latency_max = latency;
+    if (!out_stalls && core_resets_taken == 0 && latency > LATENCY_LIMIT)
+      fail($sformatf("output beat of group (%0d, %0d) %0d cycles after its window was complete", row, col, latency));
 
     if (item.data[59:0] !== expected)
       fail($sformatf("picture %0d CTU (%0d, %0d) h %0d group (%0d, %0d): expected %h, got %h",
@@ -510,10 +515,24 @@ module ilf_tb;
     bit out_on;
     beat_entry_t beat;
 
+    // full input rate outside the last group row
+    if (!in_stalls && !out_stalls && in_valid && beat_fifo.size() > 0) begin
+      beat = beat_fifo[0];
+      if (!fire_in && !core_in_reset && (beat.position.r != 0 || beat.position.c != 0)
+          && beat.position.r < beat.position.h - 1)
+        fail($sformatf("beat of group (%0d, %0d) refused outside the last group row", beat.position.r,
+                       beat.position.c));
+      if (fire_in && beat.position.r == beat.position.h - 1 && beat.position.c != 0
+          && cycle - last_accept_cycle < LAST_ROW_SPACING)
+        fail($sformatf("beat of group (%0d, %0d) taken %0d cycles after the one before it", beat.position.r,
+                       beat.position.c, cycle - last_accept_cycle));
+    end
+
     if (fire_in) begin
       beat = beat_fifo.pop_front();
       core_events.push_back('{EVENT_BEAT, clk_rise_time, cycle, 64'(in_data), beat.position});
       note_first_beat(beat.position);
+      last_accept_cycle = cycle;
       beats_accepted++;
     end
     if (fire_par) begin
@@ -911,13 +930,14 @@ module ilf_tb;
   int picture_count = 0;
 
   function automatic picture_t new_picture(int width_ctus, int height, style_t style = STYLE_NATURAL,
-                                           bit contrast_rows = 1'b0);
+                                           bit contrast_rows = 1'b0, bit seams = 1'b0);
     picture_t picture;
     picture.width_ctus = width_ctus;
     picture.height = height;
     picture.seed = int'(next_random(STREAM_TEST));
     picture.style = style;
     picture.contrast_rows = contrast_rows;
+    picture.seams = seams;
     picture.reserved_bits = random_below(STREAM_TEST, 2) == 1;
     return picture;
   endfunction

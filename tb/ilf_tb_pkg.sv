@@ -58,6 +58,7 @@ package ilf_tb_pkg;
     int seed;
     style_t style;
     bit contrast_rows;
+    bit seams;
     bit reserved_bits;
   } picture_t;
 
@@ -68,6 +69,27 @@ package ilf_tb_pkg;
   function automatic int ctu_height(picture_t picture, int ctu_row);
     if (ctu_row == ctu_rows_of(picture) - 1 && picture.height % 128 != 0) return (picture.height % 128) / 2;
     return 64;
+  endfunction
+
+  // Samples near a CTU edge sit on 8x8 plateaus across it, with small steps
+  // and a few large ones, so that each bit of the line and column buffers
+  // can turn an edge sign or a difference index.
+  function automatic bit in_seam(int plane, int row, int col);
+    int period = plane == 0 ? 128 : 64;
+    return (row + 4) % period < 8 || (col + 4) % period < 8;
+  endfunction
+
+  function automatic int seam_value(picture_t picture, int plane, int row, int col);
+    logic [31:0] block = hash4(picture.seed + 31, plane, (row + 4) / 8, (col + 4) / 8);
+    logic [31:0] noise = hash4(picture.seed + 61, plane * 8192 + row, col, 23);
+    int base = 64 + int'(block[19:0] % 20'd896);
+    int pick = int'(noise[6:0]) % 100;
+    int step;
+    if (pick < 45) step = 0;
+    else if (pick < 75) step = 1 + int'(noise[9:8]);
+    else if (pick < 90) step = 5 + int'(noise[14:10]) % 20;
+    else step = 100 + int'(noise[17:10]);
+    return clip10(noise[31] ? base - step : base + step);
   endfunction
 
   // A block of 16x16 luma or 8x8 chroma samples takes one texture, so that
@@ -88,6 +110,7 @@ package ilf_tb_pkg;
       if (local_row >= 2 * ctu_h - 8 && local_row <= 2 * ctu_h - 5)
         return noise[0] ? 990 + int'(noise[8:4]) : int'(noise[8:4]);
     end
+    if (picture.seams && in_seam(plane, row, col)) return seam_value(picture, plane, row, col);
 
     case (picture.style)
       STYLE_SMOOTH: mode = int'(block[3:0]) % 3;

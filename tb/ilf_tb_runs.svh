@@ -34,7 +34,7 @@ task automatic run_stalls();
   junk_data = 1'b1;
   write_config(settings, 4);
   commit();
-  send_picture(new_picture(2, 136), ENABLE_RANDOM);
+  send_picture(new_picture(2, 136, STYLE_NATURAL, 1'b0, 1'b1), ENABLE_RANDOM);
   wait_traffic_done();
   commit();
   send_picture(new_picture(1, 72, STYLE_HIGH_CONTRAST), ENABLE_RANDOM);
@@ -372,11 +372,15 @@ task automatic run_picture_edges();
   wait_traffic_done();
 endtask
 
+// The second CTU row reads every word that the first wrote, in all ten
+// SRAMs. Edge offsets in all four classes look across the CTU edges.
 task automatic run_column_59();
   config_t settings = random_config(2, 2, 4);
+  for (int m = 0; m < 3; m++)
+    for (int s = 0; s < 4; s++) settings.sao[m][s][0] = (settings.sao[m][s][0] & 'h1F0) | s << 2 | 2;
   write_config(settings, 4);
   commit();
-  send_picture(new_picture(60, 136), ENABLE_RANDOM);
+  send_picture(new_picture(60, 136, STYLE_NATURAL, 1'b0, 1'b1), ENABLE_RANDOM);
   wait_traffic_done();
 endtask
 
