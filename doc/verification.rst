@@ -38,7 +38,15 @@ the three streams and the ring, and in each run it checks that:
 - each passing flit leaves ``ring_out`` 8 ``ring_clk`` cycles after it
   arrived, and each response carries the expected type, node, status, tag,
   address and data, busy answers included
+- with the input offered and the output ready, no beat is refused outside
+  the last group row, beats of the last group row are taken at least three
+  cycles apart, and no output beat leaves more than ten cycles after its
+  window was complete
 - the run ends before the testbench's watchdog
+
+The column_59 and stalls runs put flat blocks with small steps across CTU
+edges, so that the low bits of the line buffer and the column buffer reach
+the output.
 
 ``clk`` runs at 0.6667 ns and ``ring_clk`` at 10 ns, with a phase between them
 drawn from the seed. Both resets are held for twice their minimum length at
