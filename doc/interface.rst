@@ -144,6 +144,14 @@ A busy request is answered by the node alone and has no effect. Every other
 request crosses to the core as one four-phase request and acknowledge, and the
 core decides it in one cycle.
 
+The ring has no ready signal, because every flit moves on each cycle. Flow
+control is the busy status, so a controller that sends requests back to back
+(the 768 offset-table writes of a picture, for example) loses none of them. It
+sends each request answered busy again, and keeps 10 cycles between the
+headers of requests for node 5 to avoid the retries. A request that arrives
+during a ring reset, or at the first three edges after it, is ignored and gets
+no response, so the controller sends it again after its own time-out.
+
 Registers
 =========
 
@@ -198,6 +206,9 @@ core reset during a crossing                     refused, unless the acknowledge
 ring reset during a crossing                     applied if the request had reached the core,
                                                  not otherwise; no response either way
 requests at the first three edges after a reset  ignored and not passed on
+ring write in a pause between CTUs of a picture  refused, no effect
+word without picture start outside a picture     not taken, the parameter stream stops until a
+                                                 core reset
 ================================================ ==============================================
 
 Scan

@@ -207,6 +207,14 @@ A parameter word with the picture-start flag that arrives while a picture is in
 flight waits in the queue until that picture has ended and a commit has been
 written.
 
+Every picture ends with a word that has the picture-end flag, whether its last
+CTU row is full or short. The core never infers the end from a pause between
+CTUs, so a write during such a pause is refused. Outside a picture, and once
+the picture-end word of the picture in flight has been taken, the core takes
+only a word with the picture-start flag. Any other word waits in the queue, and
+the parameter stream stops until a core reset. A word is never discarded,
+because the beats of its CTU could not be told from those of the CTU before.
+
 Throughput and latency
 ======================
 
@@ -226,6 +234,15 @@ completes its window was accepted (when that beat sits in the input register)
 to the first cycle in which ``out_valid`` shows the output beat. Its largest
 value is at most 10, the final beat of a CTU included.
 
+The same limit holds after back-pressure, for every output beat for which
+``out_ready`` was high from the cycle in which its completing beat was accepted
+until the beat is shown. Beats that a stall delays are queued behind the output
+register, and a queue that persisted at full input rate would add its length
+to every later window. The input therefore takes a beat only while the windows
+accepted but not yet transferred, including those of the new beat, number at
+most 12. That count bounds the queue and the latency. The queue drains in the first
+two group rows of the next CTU, which complete no window.
+
 Resets
 ======
 
@@ -242,7 +259,9 @@ configuration register to 0, the commit and the table-written state, so the
 tables and registers must be written again and a commit is needed before the
 next picture. The contents of the offset tables and line buffer are undefined
 afterwards. A picture in flight is abandoned, and its remaining output beats
-are lost. The next parameter word must have the picture-start flag. While the
+are lost. The next parameter word must have the picture-start flag, so the parser and
+the deblocking stage are reset with the block and restart at a picture start.
+A word without the flag waits, as described above. While the
 core is in reset, ``in_ready``, ``par_ready`` and ``out_valid`` are low and the
 ring node answers every request for the core as refused.
 

@@ -237,9 +237,7 @@ package ilf_model_pkg;
         if (head[42]) begin
           if (active || !commit_flag) return;
         end else if (!active || end_ctu_taken) begin
-          note($sformatf("word %h without a picture start dropped", head));
-          void'(param_queue.pop_front());
-          continue;
+          return;
         end else if (has_ctu && ctu_beats < 64 * h) begin
           return;
         end

@@ -52,8 +52,13 @@ module ilf_sequencer #(
   param_t current;
   logic [6:0] last_row;
 
+  logic end_taken;
+
+  // Outside a picture only a picture-start word is taken. Any other word
+  // waits, because its beats could not be told from those of an older CTU.
   assign param_take = !ctu_valid && param_valid
-                    && (!param_word.pic_start || (committed && !picture_active));
+                    && (param_word.pic_start ? committed && !picture_active
+                                             : picture_active && !end_taken);
   assign picture_start = param_take && param_word.pic_start;
   assign fill_request = param_take;
 
@@ -146,6 +151,7 @@ module ilf_sequencer #(
       reserved <= '0;
       ready <= 1'b0;
       picture_active <= 1'b0;
+      end_taken <= 1'b0;
       luma_read_select <= 64'd2;
       chroma_read_select <= 64'd4;
     end else begin
@@ -169,6 +175,11 @@ module ilf_sequencer #(
         picture_active <= 1'b1;
       end else if (picture_end) begin
         picture_active <= 1'b0;
+      end
+      if (param_take) begin
+        end_taken <= param_word.pic_end;
+      end else if (picture_end) begin
+        end_taken <= 1'b0;
       end
     end
   end
