@@ -264,6 +264,22 @@ foreach {clock count} $scan_chain_clocks {
   foreach strip [scan_balanced_split $units $count] port $ports {
     set halves [scan_balanced_split $strip 2]
     set ordered [concat [scan_band_order [lindex $halves 0] 1] [scan_band_order [lindex $halves 1] 0]]
+
+    # The last flip-flop drives scan_out from its functional net. One with a
+    # wide fan-out leaves scan_out at the end of a repair buffer tree, past its
+    # functional budget, so a nearby one with a light load ends the chain.
+    set last [expr {[llength $ordered] - 1}]
+    for {set i $last} {$i >= max(0, $last - 40)} {incr i -1} {
+      set unit [lindex $ordered $i]
+      if {[llength [dict get $unit flops]] != 1} {
+        continue
+      }
+      set end_inst [$block findInst [lindex [dict get $unit flops] 0]]
+      if {[llength [scan_net_loads [[$end_inst findITerm QN] getNet]]] <= 2} {
+        set ordered [concat [lreplace $ordered $i $i] [list $unit]]
+        break
+      }
+    }
     set flops {}
     foreach unit $ordered {
       lappend flops {*}[dict get $unit flops]
