@@ -328,18 +328,22 @@ Clock tree
 The tree is built from LVT buffers, a ``BUFx16f_ASAP7_75t_L`` at the root
 and ``BUFx12`` and ``BUFx12f`` below it, with a skew bound of 25 ps and
 clusters of at most 30 sinks within 50 um. The SRAM clock pins are taken off
-the clock net before the tree is built and hung on the nearest leaf of the
-register tree afterwards. A separate tree for the macros would arrive far from
-the registers that launch and capture the SRAM paths. Clock wires are
-estimated on M5, because the kit's default clock wire resistance is far above
-that of the layers the clock uses.
+the clock net before the tree is built, because a separate tree for the macros
+would arrive far from the registers that launch and capture the SRAM paths.
+Afterwards each SRAM pin gets a leaf buffer of its own, of the same type as the
+nearest register leaf's and fed from the same net, and placed beside the macro
+on its pin side. The SRAMs then arrive with the registers around them. Clock
+wires are estimated on M5, because the kit's default clock wire resistance is
+far above that of the layers the clock uses.
 
-After the SRAM pins join, the clock nets are held to a transition of 40 ps at
-SS and repaired, because sign-off holds every clock pin to 60 ps at TT. The
-bound was 50 ps after r03, where two pins on a leaf that had taken a CC-SAO
-SRAM's clock pin reached 68.8 ps. In r05 four pins of the ring request
-synchronizer on an ungated leaf still reached 67.2 ps, and the bound went to
-40 ps. Setup and hold are then repaired with a margin of 10 ps each.
+Sign-off holds every clock pin to 60 ps at TT. Until r07 the SRAM pins were
+hung on the nearest register leaf, and each run had a few flip-flops over that
+limit on a leaf with SRAM pins: 68.8 ps in r03, 67.2 ps in r05 and 63.7 ps in
+r07 (two pins of the ring reset synchronizer on a leaf with four line-buffer
+SRAMs, 113 fF in all on one ``BUFx12``). Tightening the tree's transition bound
+from 50 to 40 ps did not help, because the tree's repair does not reach leaf
+nets, and the SRAM buffers above replaced it as the fix. Setup and hold are
+then repaired with a margin of 10 ps each.
 
 =============================== ========= =========
 figure                          r03       r05

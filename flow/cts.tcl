@@ -77,7 +77,11 @@ proc net_driver_distance {net x y} {
   expr {abs($dx - $x) + abs($dy - $y)}
 }
 
-# SRAM clock pins on the nearest leaf
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from
+# the net above the nearest register leaf. A 25 fF macro pin hung on a register
+# leaf slowed the edges of that leaf's flip-flops past 60 ps at TT in r03, r05
+# and r07, and the tree's repair does not reach leaf nets.
+set sram_buffer_index 0
 foreach item $macro_clock_pins {
   lassign $item iterm root
   lassign [$iterm getAvgXY] found x y
@@ -93,12 +97,31 @@ foreach item $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver getFirstInput] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_buffer_index"]
+  set net [odb::dbNet_create $block "clknet_sram_$sram_buffer_index"]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $parent
+  [$buffer getFirstOutput] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + $step}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $step - [[$leaf_driver getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr sram_buffer_index
+  puts [format "clock tree: %s/%s on its own buffer, fed from %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$parent getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
 }
+detailed_placement
+check_placement
 
-# the SRAM pins load their leaves, and sign-off holds clock pins to 60 ps at TT
+# sign-off holds clock pins to 60 ps at TT
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 repair_clock_nets
 

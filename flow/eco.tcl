@@ -25,9 +25,15 @@ proc extracted_timing {spef} {
   list [worst_slack -max] [worst_slack -min]
 }
 
+# Sign-off extracts its own wires and found a hold buffer 1% over the library's
+# 320 ps in r07, so data nets are held to a tighter transition here.
+set_max_transition $eco_max_slew [current_design]
+
 lassign [extracted_timing $build/5_eco_before.spef] setup hold
-puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
+set slew_violations [sta::max_slew_violation_count]
+puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps, %d pins over %g ps" \
+  $setup $hold $slew_violations $eco_max_slew]
+if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_route.odb $build/5_eco.odb
 } else {
@@ -43,6 +49,9 @@ if {$setup >= 0 && $hold >= 0} {
 
   # repair on the extracted wires
   global_route -start_incremental
+  if {$slew_violations > 0} {
+    repair_design
+  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0
   }
@@ -97,5 +106,6 @@ if {$setup >= 0 && $hold >= 0} {
   save_checkpoint 5_eco
 
   lassign [extracted_timing $build/5_eco_after.spef] setup hold
-  puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps after the repair" $setup $hold]
+  puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps, %d pins over %g ps after the repair" \
+    $setup $hold [sta::max_slew_violation_count] $eco_max_slew]
 }

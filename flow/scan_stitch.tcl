@@ -252,34 +252,54 @@ foreach {clock count} $scan_chain_clocks {
     }
     set x [expr {$chain_index + $i}]
     if {[$port_in getFirstPinPlacementStatus] ne "NONE"} {
-      lassign [$port_in getFirstPinLocation] px py
+      lassign [$port_in getFirstPinLocation] found px py
       set x [expr {double($px) / [$block getDbUnitsPerMicron]}]
     }
     lappend ports [list [expr {$chain_index + $i}] $x]
   }
   set ports [lsort -real -index 1 $ports]
 
-  set units [lsort -real -index 1 [lmap unit [dict get $units_of $clock] {list $unit [dict get $unit x]}]]
-  set units [lmap item $units {lindex $item 0}]
-  foreach strip [scan_balanced_split $units $count] port $ports {
-    set halves [scan_balanced_split $strip 2]
-    set ordered [concat [scan_band_order [lindex $halves 0] 1] [scan_band_order [lindex $halves 1] 0]]
-
-    # The last flip-flop drives scan_out from its functional net. One with a
-    # wide fan-out leaves scan_out at the end of a repair buffer tree, past its
-    # functional budget, so a nearby one with a light load ends the chain.
-    set last [expr {[llength $ordered] - 1}]
-    for {set i $last} {$i >= max(0, $last - 40)} {incr i -1} {
-      set unit [lindex $ordered $i]
+  # All scan ports sit at the south-west corner, and the last flip-flop of a
+  # chain drives scan_out from its functional net with 300 ps of functional
+  # budget. The chain's own strip can lie 150 um away, so each chain ends on
+  # the lightly loaded flip-flop nearest its port, and the hop to it is timed
+  # in shift alone.
+  set units [dict get $units_of $clock]
+  set end_units {}
+  foreach port $ports {
+    lassign [[$block findBTerm "scan_out\[[lindex $port 0]\]"] getFirstPinLocation] found port_x port_y
+    set port_x [expr {double($port_x) / [$block getDbUnitsPerMicron]}]
+    set port_y [expr {double($port_y) / [$block getDbUnitsPerMicron]}]
+    set end_index -1
+    set end_distance 1e12
+    for {set i 0} {$i < [llength $units]} {incr i} {
+      set unit [lindex $units $i]
       if {[llength [dict get $unit flops]] != 1} {
+        continue
+      }
+      set distance [expr {abs([dict get $unit x] - $port_x) + abs([dict get $unit y] - $port_y)}]
+      if {$distance >= $end_distance} {
         continue
       }
       set end_inst [$block findInst [lindex [dict get $unit flops] 0]]
       if {[llength [scan_net_loads [[$end_inst findITerm QN] getNet]]] <= 2} {
-        set ordered [concat [lreplace $ordered $i $i] [list $unit]]
-        break
+        set end_index $i
+        set end_distance $distance
       }
     }
+    if {$end_index < 0} {
+      error "no flip-flop on $clock can end chain [lindex $port 0]"
+    }
+    dict set end_units [lindex $port 0] [lindex $units $end_index]
+    set units [lreplace $units $end_index $end_index]
+  }
+
+  set units [lsort -real -index 1 [lmap unit $units {list $unit [dict get $unit x]}]]
+  set units [lmap item $units {lindex $item 0}]
+  foreach strip [scan_balanced_split $units $count] port $ports {
+    set halves [scan_balanced_split $strip 2]
+    set ordered [concat [scan_band_order [lindex $halves 0] 1] [scan_band_order [lindex $halves 1] 0]]
+    lappend ordered [dict get $end_units [lindex $port 0]]
     set flops {}
     foreach unit $ordered {
       lappend flops {*}[dict get $unit flops]
@@ -332,7 +352,7 @@ foreach index [lsort -integer [dict keys $chains]] {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
-    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] px py
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found px py
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
   }

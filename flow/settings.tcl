@@ -89,6 +89,9 @@ set hold_margin 10
 
 # routing
 set routing_adjustment 0.25
+
+# repair on extracted wires
+set eco_max_slew 300
 set diode_master ""
 
 # finishing
