@@ -99,6 +99,13 @@ After the resets end:
    contents are undefined after a core reset.
 #. The first parameter word must carry the picture-start flag.
 
+The parser and the deblocking stage must be reset with the core, from the same
+``rst_n``, and restart at a picture start. The beats carry no framing, so a
+core reset in mid-picture would otherwise frame the old CTU's remaining beats as
+a new one. To avoid that, the core takes no word without the picture-start flag
+outside a picture, and a stream that carries on past a core reset stops
+instead.
+
 Configuration ring
 ==================
 

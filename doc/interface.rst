@@ -148,7 +148,10 @@ The ring has no ready signal, because every flit moves on each cycle. Flow
 control is the busy status, so a controller that sends requests back to back
 (the 768 offset-table writes of a picture, for example) loses none of them. It
 sends each request answered busy again, and keeps 10 cycles between the
-headers of requests for node 5 to avoid the retries. A request that arrives
+headers of requests for node 5 to avoid the retries. Because a table entry is
+built from a low half and the high half written after it, a controller that
+sends table writes closer than that resends, in order, the first write
+answered busy and every table write after it. A request that arrives
 during a ring reset, or at the first three edges after it, is ignored and gets
 no response, so the controller sends it again after its own time-out.
 

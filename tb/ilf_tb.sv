@@ -13,6 +13,8 @@ module ilf_tb;
   localparam int DRAIN_LIMIT = 40000;
   localparam int LAST_ROW_SPACING = 3;
   localparam int LATENCY_LIMIT = 10;
+  localparam int WINDOW_LIMIT = 12;
+  localparam int STALL_RECENT = 20;
   localparam realtime EVENT_DELAY = 0.001;
   localparam realtime RING_HALF = 5.0;
 
@@ -183,6 +185,8 @@ module ilf_tb;
     longint cycle;
     logic [63:0] data;
     position_t position;
+    longint stalls;
+    bit after_stall;
   } core_event_t;
 
   typedef struct {
@@ -192,6 +196,8 @@ module ilf_tb;
 
   beat_entry_t beat_fifo[$];
   logic [63:0] parameter_fifo[$];
+  beat_entry_t dropped_beats[$];
+  logic [63:0] dropped_words[$];
   core_event_t core_events[$];
 
   // stream control
@@ -202,6 +208,16 @@ module ilf_tb;
   bit junk_data = 0;
   bit stream_level[4] = '{default: 0};
   int stream_run[4] = '{default: 0};
+  int word_limit = -1;
+  int beat_limit = -1;
+  bit rate_checks = 1'b1;
+
+  // isolated output stalls
+  bit out_pulses = 0;
+  int pulse_left = 0;
+  int pulse_quiet = 0;
+  int pulse_column = -1;
+  int pulse_ctus = 0;
 
   bit seen_in_ready = 0;
   bit seen_par_ready = 0;
@@ -209,6 +225,9 @@ module ilf_tb;
   logic [59:0] seen_out_data = '0;
   longint out_shown_cycle = 0;
   longint last_accept_cycle = -1000;
+  longint stall_edges = 0;
+  longint shown_stalls = 0;
+  longint last_stall_edge = -1000;
 
   // core reset state
   bit core_in_reset = 1'b1;
@@ -221,13 +240,21 @@ module ilf_tb;
   // scoreboard records
   longint beat_cycle[int];
   position_t beat_position[int];
+  longint beat_stalls[int];
+  bit beat_after_stall[int];
   int beats_pushed = 0;
+  int index_base = 0;
   int beats_accepted = 0;
+  int words_accepted = 0;
+  int windows_pending = 0;
   int outputs_taken = 0;
   int outputs_checked = 0;
   int last_completing = -1;
   int completing_rank = 0;
   int latency_max = 0;
+  int held_latency_max = 0;
+  int stall_latency_max = 0;
+  int held_beats = 0;
   int ctu_cycles_max = 0;
   longint last_first_beat_cycle = -1;
   position_t last_first_position = '{default: 0};
@@ -336,7 +363,7 @@ module ilf_tb;
       return;
     end
     expected = model.expected.pop_front();
-    index = int'(model.completing.pop_front());
+    index = index_base + int'(model.completing.pop_front());
     rank = index == last_completing ? completing_rank + 1 : 0;
     last_completing = index;
     completing_rank = rank;
@@ -344,8 +371,16 @@ module ilf_tb;
     window_of(source, rank, row, col);
     latency = int'(item.cycle - beat_cycle[index]);
     if (latency > latency_max) latency_max = latency;
-    if (!out_stalls && core_resets_taken == 0 && latency > LATENCY_LIMIT)
-      fail($sformatf("output beat of group (%0d, %0d) %0d cycles after its window was complete", row, col, latency));
+
+    // out_ready high from the completing beat to the show
+    if (item.stalls == beat_stalls[index]) begin
+      held_beats++;
+      if (latency > held_latency_max) held_latency_max = latency;
+      if (beat_after_stall[index] && latency > stall_latency_max) stall_latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("output beat of group (%0d, %0d) %0d cycles after its window was complete", row, col,
+                       latency));
+    end
 
     if (item.data[59:0] !== expected)
       fail($sformatf("picture %0d CTU (%0d, %0d) h %0d group (%0d, %0d): expected %h, got %h",
@@ -362,6 +397,8 @@ module ilf_tb;
       EVENT_BEAT: begin
         beat_cycle[beats_pushed] = item.cycle;
         beat_position[beats_pushed] = item.position;
+        beat_stalls[beats_pushed] = item.stalls;
+        beat_after_stall[beats_pushed] = item.after_stall;
         beats_pushed++;
         model.push_beat(item.data[59:0]);
       end
@@ -370,6 +407,8 @@ module ilf_tb;
         model.set_reset(1'b1);
         model_in_reset = 1'b1;
         lost_writes.delete();
+        index_base = beats_pushed;
+        last_completing = -1;
       end
       default: begin
         model.set_reset(1'b0);
@@ -489,6 +528,42 @@ module ilf_tb;
     return stream_level[stream];
   endfunction
 
+  function automatic bit start_pulse();
+    pulse_left = random_range(STREAM_OUT, 1, 20) - 1;
+    pulse_quiet = random_range(STREAM_OUT, 40, 600);
+    return 1'b0;
+  endfunction
+
+  // Stalls of 1 to 20 cycles come at random points and at one column of each
+  // last group row, which is column 63 in every other CTU.
+  function automatic bit pulse_on();
+    position_t head;
+    if (pulse_left > 0) begin
+      pulse_left--;
+      return 1'b0;
+    end
+    if (pulse_quiet > 0) pulse_quiet--;
+    if (beat_fifo.size() > 0) begin
+      head = beat_fifo[0].position;
+      if (head.r < head.h - 1 && pulse_column < 0) begin
+        pulse_column = pulse_ctus % 2 == 0 ? 63 : random_range(STREAM_OUT, 1, 62);
+        pulse_ctus++;
+      end
+      if (head.r == head.h - 1 && head.c == pulse_column) begin
+        pulse_column = -1;
+        return start_pulse();
+      end
+    end
+    if (pulse_quiet == 0 && random_below(STREAM_OUT, 200) == 0) return start_pulse();
+    return 1'b1;
+  endfunction
+
+  function automatic int windows_completed(position_t position);
+    if (position.r < 2) return 0;
+    if (position.r < position.h - 1) return 1;
+    return 1 + int'(position.c >= 1) + int'(position.c >= 2) + (position.c == 63 ? 3 : 0);
+  endfunction
+
   function automatic void note_first_beat(position_t position);
     if (position.r != 0 || position.c != 0) return;
     if (last_first_beat_cycle >= 0 && last_first_position.picture == position.picture
@@ -514,9 +589,15 @@ module ilf_tb;
     bit par_on;
     bit out_on;
     beat_entry_t beat;
+    longint stalls_before = stall_edges;
+
+    if (out_ready !== 1'b1) begin
+      stall_edges++;
+      last_stall_edge = cycle;
+    end
 
     // full input rate outside the last group row
-    if (!in_stalls && !out_stalls && in_valid && beat_fifo.size() > 0) begin
+    if (rate_checks && !in_stalls && !out_stalls && !out_pulses && in_valid && beat_fifo.size() > 0) begin
       beat = beat_fifo[0];
       if (!fire_in && !core_in_reset && (beat.position.r != 0 || beat.position.c != 0)
           && beat.position.r < beat.position.h - 1)
@@ -528,34 +609,46 @@ module ilf_tb;
                        beat.position.c, cycle - last_accept_cycle));
     end
 
+    // windows accepted and not yet transferred
     if (fire_in) begin
       beat = beat_fifo.pop_front();
-      core_events.push_back('{EVENT_BEAT, clk_rise_time, cycle, 64'(in_data), beat.position});
+      windows_pending += windows_completed(beat.position);
+      if (windows_pending > WINDOW_LIMIT)
+        fail($sformatf("beat of group (%0d, %0d) taken with %0d windows not yet transferred", beat.position.r,
+                       beat.position.c, windows_pending));
+      core_events.push_back('{EVENT_BEAT, clk_rise_time, cycle, 64'(in_data), beat.position, stalls_before,
+                              cycle - last_stall_edge <= STALL_RECENT});
       note_first_beat(beat.position);
       last_accept_cycle = cycle;
       beats_accepted++;
     end
     if (fire_par) begin
       void'(parameter_fifo.pop_front());
-      core_events.push_back('{EVENT_PARAMETER, clk_rise_time, cycle, par_data, '{default: 0}});
+      core_events.push_back('{EVENT_PARAMETER, clk_rise_time, cycle, par_data, '{default: 0}, 0, 0});
+      words_accepted++;
     end
-    if (fire_out && !first_reset)
-      core_events.push_back('{EVENT_OUTPUT, clk_rise_time, out_shown_cycle, 64'(seen_out_data), '{default: 0}});
-    else if (seen_out_valid && rst_n === 1'b1 && !core_in_reset)
+    if (fire_out && !first_reset) begin
+      core_events.push_back('{EVENT_OUTPUT, clk_rise_time, out_shown_cycle, 64'(seen_out_data), '{default: 0},
+                              shown_stalls, 0});
+      windows_pending--;
+    end else if (seen_out_valid && rst_n === 1'b1 && !core_in_reset)
       if (out_valid !== 1'b1 || out_data !== seen_out_data)
         fail($sformatf("out_valid or out_data changed before the beat %h was taken", seen_out_data));
 
     // core reset edges
     if (!core_in_reset && rst_n === 1'b0 && core_low_edges == RESET_EFFECT_EDGE) begin
       core_in_reset = 1'b1;
-      core_events.push_back('{EVENT_RESET_ON, clk_rise_time + EVENT_DELAY, cycle, '0, '{default: 0}});
+      core_events.push_back('{EVENT_RESET_ON, clk_rise_time + EVENT_DELAY, cycle, '0, '{default: 0}, 0, 0});
+      dropped_beats = beat_fifo;
+      dropped_words = parameter_fifo;
       beat_fifo.delete();
       parameter_fifo.delete();
+      windows_pending = 0;
       core_resets_taken++;
     end else if (core_in_reset && rst_n === 1'b1 && core_high_edges == SYNC_EDGES) begin
       core_in_reset = 1'b0;
       first_reset = 1'b0;
-      core_events.push_back('{EVENT_RESET_OFF, clk_rise_time + EVENT_DELAY, cycle, '0, '{default: 0}});
+      core_events.push_back('{EVENT_RESET_OFF, clk_rise_time + EVENT_DELAY, cycle, '0, '{default: 0}, 0, 0});
       core_resets_ended++;
     end
     if (rst_n === 1'b0 && core_reset_length > 0 && core_low_edges >= core_reset_length) begin
@@ -568,7 +661,10 @@ module ilf_tb;
     seen_par_ready = par_ready === 1'b1;
     seen_out_valid = out_valid === 1'b1;
     seen_out_data = out_data;
-    if (seen_out_valid && (!was_valid || fire_out)) out_shown_cycle = cycle;
+    if (seen_out_valid && (!was_valid || fire_out)) begin
+      out_shown_cycle = cycle;
+      shown_stalls = stall_edges;
+    end
     if (reset_output_check() && (in_ready !== 1'b0 || par_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("in_ready %b, par_ready %b, out_valid %b during core reset", in_ready, par_ready, out_valid));
     if (!first_reset && !core_in_reset) begin
@@ -583,16 +679,17 @@ module ilf_tb;
     // next drive
     in_on = in_stalls ? stream_on(STREAM_IN) : 1'b1;
     par_on = par_stalls ? stream_on(STREAM_PAR) : 1'b1;
-    out_on = out_stalls ? stream_on(STREAM_OUT) : 1'b1;
+    out_on = out_stalls ? stream_on(STREAM_OUT) : out_pulses ? pulse_on() : 1'b1;
     in_valid = 1'b0;
-    if (in_on && beat_fifo.size() > 0) begin
+    if (in_on && beat_fifo.size() > 0 && (beat_limit < 0 || beats_accepted < beat_limit)) begin
       in_valid = 1'b1;
       in_data = beat_fifo[0].data;
     end else if (junk_data) begin
       in_data = {next_random(STREAM_IN), next_random(STREAM_IN)};
     end
     par_valid = 1'b0;
-    if (par_on && parameter_fifo.size() > 0 && (!parameter_fifo[0][42] || cycle >= par_release_cycle)) begin
+    if (par_on && parameter_fifo.size() > 0 && (!parameter_fifo[0][42] || cycle >= par_release_cycle)
+        && (word_limit < 0 || words_accepted < word_limit)) begin
       par_valid = 1'b1;
       par_data = parameter_fifo[0];
     end else if (junk_data) begin
@@ -904,6 +1001,44 @@ module ilf_tb;
     wait_ring_idle();
   endtask
 
+  // Table writes go out as packets on consecutive ring cycles. Each one
+  // answered busy is sent again, and the model places only those done.
+  task automatic write_tables_back_to_back(config_t settings);
+    int address[$];
+    int value[$];
+    int ids[$];
+    int sent = 0;
+    int rounds = 0;
+    for (int m = 0; m < 3; m++)
+      for (int i = 0; i < settings.classes[m]; i++) begin
+        address.push_back(table_address(m, i, 0));
+        value.push_back(int'(settings.entry[m][i][15:0]));
+        address.push_back(table_address(m, i, 1));
+        value.push_back(int'(settings.entry[m][i][31:16]));
+      end
+    while (address.size() > 0) begin
+      ids.delete();
+      foreach (address[k]) ids.push_back(ring_send(1'b1, address[k], value[k], 1'b1));
+      sent += ids.size();
+      rounds++;
+      address.delete();
+      value.delete();
+      foreach (ids[k]) begin
+        wait_request(ids[k]);
+        if (!requests[ids[k]].responded) begin
+          fail($sformatf("table write %04h sent back to back got no response", requests[ids[k]].addr));
+        end else if (requests[ids[k]].status == STATUS_BUSY) begin
+          address.push_back(requests[ids[k]].addr);
+          value.push_back(requests[ids[k]].data);
+        end else if (requests[ids[k]].status != STATUS_DONE) begin
+          fail($sformatf("table write %04h sent back to back answered %0d", requests[ids[k]].addr,
+                         requests[ids[k]].status));
+        end
+      end
+    end
+    $display("table writes sent back to back: %0d requests in %0d rounds", sent, rounds);
+  endtask
+
   // values come from the model
   task automatic read_all_registers();
     void'(ring_send(1'b0, ADDR_STATUS, 0));
@@ -942,34 +1077,37 @@ module ilf_tb;
     return picture;
   endfunction
 
-  function automatic void send_picture(picture_t picture, enable_policy_t policy, int sets = 4);
+  function automatic void send_ctu(picture_t picture, int number, int row, int col, enable_policy_t policy,
+                                   int sets = 4);
     ctu_choice_t choice;
     position_t position;
+    choice.qp = random_below(STREAM_TEST, 64);
+    case (policy)
+      ENABLE_ALL: choice.enables = 9'h1FF;
+      ENABLE_SAO: choice.enables = 9'h038;
+      default: for (int i = 0; i < 9; i++) choice.enables[i] = random_below(STREAM_TEST, 4) != 0;
+    endcase
+    for (int m = 0; m < 3; m++) begin
+      choice.sao_set[m] = random_below(STREAM_TEST, sets);
+      choice.ccsao_set[m] = random_below(STREAM_TEST, 4);
+    end
+    parameter_fifo.push_back(parameter_word(picture, row, col, choice));
+    position.picture = number;
+    position.ctu_row = row;
+    position.ctu_col = col;
+    position.h = ctu_height(picture, row);
+    for (int r = 0; r < position.h; r++)
+      for (int c = 0; c < 64; c++) begin
+        position.r = r;
+        position.c = c;
+        beat_fifo.push_back('{input_beat(picture, row, col, r, c), position});
+      end
+  endfunction
+
+  function automatic void send_picture(picture_t picture, enable_policy_t policy, int sets = 4);
     int number = picture_count++;
     for (int row = 0; row < ctu_rows_of(picture); row++)
-      for (int col = 0; col < picture.width_ctus; col++) begin
-        choice.qp = random_below(STREAM_TEST, 64);
-        case (policy)
-          ENABLE_ALL: choice.enables = 9'h1FF;
-          ENABLE_SAO: choice.enables = 9'h038;
-          default: for (int i = 0; i < 9; i++) choice.enables[i] = random_below(STREAM_TEST, 4) != 0;
-        endcase
-        for (int m = 0; m < 3; m++) begin
-          choice.sao_set[m] = random_below(STREAM_TEST, sets);
-          choice.ccsao_set[m] = random_below(STREAM_TEST, 4);
-        end
-        parameter_fifo.push_back(parameter_word(picture, row, col, choice));
-        position.picture = number;
-        position.ctu_row = row;
-        position.ctu_col = col;
-        position.h = ctu_height(picture, row);
-        for (int r = 0; r < position.h; r++)
-          for (int c = 0; c < 64; c++) begin
-            position.r = r;
-            position.c = c;
-            beat_fifo.push_back('{input_beat(picture, row, col, r, c), position});
-          end
-      end
+      for (int col = 0; col < picture.width_ctus; col++) send_ctu(picture, number, row, col, policy, sets);
   endfunction
 
   // picture cycles at full rate

@@ -39,6 +39,19 @@ task automatic run_stalls();
   commit();
   send_picture(new_picture(1, 72, STYLE_HIGH_CONTRAST), ENABLE_RANDOM);
   wait_traffic_done();
+
+  // isolated output stalls with the input always offered
+  in_stalls = 1'b0;
+  par_stalls = 1'b0;
+  out_stalls = 1'b0;
+  out_pulses = 1'b1;
+  commit();
+  send_picture(new_picture(2, 200, STYLE_NATURAL, 1'b0, 1'b1), ENABLE_RANDOM);
+  wait_traffic_done();
+  $display("%0d output beats had out_ready high since their window was complete, with a latency of up to %0d cycles",
+           held_beats, held_latency_max);
+  $display("largest latency of such a beat within %0d cycles after a stall: %0d cycles", STALL_RECENT,
+           stall_latency_max);
 endtask
 
 // table entry 0 of every component, enough for the classifiers as reset
@@ -52,13 +65,17 @@ task automatic run_core_reset();
   int taken;
   int ended;
   int id;
+  int beats;
+  int outputs;
+  picture_t stray;
 
   write_config(settings, 4);
   commit();
-  send_picture(new_picture(2, 128), ENABLE_ALL, 2);
+  send_picture(new_picture(2, 256), ENABLE_ALL, 2);
   wait_beats(random_range(STREAM_TEST, 2500, 6000));
 
-  // reset in mid-picture
+  // Reset in mid-picture. The parser and the deblocking stage are not reset
+  // and go on offering the rest of the picture.
   wait_ring_idle();
   taken = core_resets_taken;
   ended = core_resets_ended;
@@ -66,16 +83,43 @@ task automatic run_core_reset();
   rst_n = 1'b0;
   core_reset_length = CORE_RESET_CYCLES;
   while (core_resets_taken == taken) @(negedge clk);
+  rate_checks = 1'b0;
+  beat_fifo = dropped_beats;
+  parameter_fifo = dropped_words;
   id = ring_send(1'b1, ADDR_STRENGTH, 16'h0123);
-  send_picture(new_picture(1, 16), ENABLE_ALL, 2);
   while (core_resets_ended == ended) @(negedge clk);
   wait_request(id);
   if (requests[id].status != STATUS_REFUSED) fail("write during a core reset not refused");
   if (outputs_taken == 0) fail("no output beat before the reset");
+  if (parameter_fifo.size() == 0 || parameter_fifo[0][42]) fail("no word without a picture start after the reset");
   wait_cycles(300);
   expect_read(ADDR_STATUS, STATUS_DONE, 0);
   expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
   read_all_registers();
+
+  // the stale word waits, with the tables written and a commit too
+  beats = beats_accepted;
+  outputs = outputs_taken;
+  minimal_tables();
+  commit();
+  wait_cycles(3000);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11101);
+  if (beats_accepted != beats || outputs_taken != outputs)
+    fail($sformatf("%0d beats taken and %0d output beats after a word without a picture start",
+                   beats_accepted - beats, outputs_taken - outputs));
+
+  // reset with the upstream stages, and a picture queued during it
+  taken = core_resets_taken;
+  ended = core_resets_ended;
+  safe_instant();
+  rst_n = 1'b0;
+  core_reset_length = CORE_RESET_CYCLES;
+  while (core_resets_taken == taken) @(negedge clk);
+  rate_checks = 1'b1;
+  send_picture(new_picture(1, 16), ENABLE_ALL, 2);
+  while (core_resets_ended == ended) @(negedge clk);
+  wait_cycles(300);
+  expect_read(ADDR_STATUS, STATUS_DONE, 0);
 
   // the waiting picture needs the tables and a commit
   settings = random_config(2, 2, 2);
@@ -92,24 +136,50 @@ task automatic run_core_reset();
     expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
   end
 
-  // the core runs again after a reset
+  // The core runs again after a reset. A word without a picture start that
+  // follows the picture-end word waits, during the picture and after it.
   minimal_tables();
   commit();
   send_picture(new_picture(1, 24), ENABLE_RANDOM);
+  stray = new_picture(2, 256);
+  send_ctu(stray, picture_count++, 1, 0, ENABLE_ALL);
+  while (beat_fifo.size() > 64 * 64 || model.picture_active() || core_events.size() > 0
+         || model.expected.size() > 0)
+    @(negedge clk);
+  beats = beats_accepted;
+  outputs = outputs_taken;
+  wait_cycles(2000);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  commit();
+  wait_cycles(1000);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11101);
+  if (beats_accepted != beats || outputs_taken != outputs || beat_fifo.size() != 64 * 64)
+    fail($sformatf("word without a picture start taken after a picture end: %0d beats, %0d output beats",
+                   beats_accepted - beats, outputs_taken - outputs));
+  core_reset();
+
+  // only a reset frees the parameter stream
+  minimal_tables();
+  commit();
+  send_picture(new_picture(1, 8), ENABLE_RANDOM);
   wait_traffic_done();
 endtask
 
-// The node must ignore the request in the three edges after the reset and act
-// on the one that follows at the fourth.
+// Flits during the reset and at the three edges after it are ignored and not
+// passed on, and the node acts on the request that follows at the fourth.
 task automatic ring_reset_with_flits(int ignored_write_data, int live_write_data, output int live_id);
   int ended = ring_resets_ended;
   while (ring_tx.size() > 0) @(negedge clk);
   @(posedge ring_clk);
   #1;
   ring_rst_n = 1'b0;
-  ring_reset_length = RING_RESET_CYCLES;
-  ring_gap(RING_RESET_CYCLES);
-  void'(ring_send(1'b1, ADDR_STRENGTH, ignored_write_data));
+  ring_reset_length = RING_RESET_CYCLES + 4;
+  void'(ring_send(1'b1, classifier_address(0), ignored_write_data));
+  ring_pass(request_header(FLIT_WRITE, 3, 9));
+  ring_pass(16'(ADDR_STRENGTH));
+  ring_pass(16'(ignored_write_data));
+  void'(ring_send(1'b1, sao_address(1, 2, 0), ignored_write_data));
+  void'(ring_send(1'b1, classifier_address(1), ignored_write_data));
   live_id = ring_send(1'b1, ADDR_STRENGTH, live_write_data);
   while (ring_resets_ended == ended) @(negedge clk);
 endtask
@@ -152,6 +222,7 @@ task automatic run_ring_reset();
   wait_request(live);
   if (requests[live].status != STATUS_DONE) fail("write after a ring reset between pictures not applied");
   expect_read(ADDR_STRENGTH, STATUS_DONE, requests[live].data);
+  read_all_registers();
 
   // picture with the strength held
   commit();
@@ -359,6 +430,19 @@ task automatic run_configuration();
            last_refused + 1);
 endtask
 
+// The next word and beats are held back until the CTU before them has left
+// whole, so that the core waits inside the picture.
+task automatic pause_between_ctus(int strength);
+  while (beats_accepted < beat_limit || outputs_taken < beats_accepted) @(negedge clk);
+  wait_cycles(random_range(STREAM_TEST, 20, 300));
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11110);
+  expect_write(ADDR_STRENGTH, strength ^ 'h0FFF, STATUS_REFUSED);
+  expect_write(ADDR_CONTROL, 1, STATUS_REFUSED);
+  expect_read(ADDR_STRENGTH, STATUS_DONE, strength);
+  word_limit++;
+  beat_limit += 64 * 64;
+endtask
+
 task automatic run_picture_edges();
   config_t settings = random_config(3, 3, 4, 0, 2);
   write_config(settings, 4);
@@ -369,6 +453,26 @@ task automatic run_picture_edges();
   wait_traffic_done();
   commit();
   send_picture(new_picture(1, 184, STYLE_HIGH_CONTRAST, 1'b1), ENABLE_ALL);
+  wait_traffic_done();
+
+  // full last CTU row, with pauses in a CTU row and between CTU rows
+  commit();
+  word_limit = words_accepted + 1;
+  beat_limit = beats_accepted + 64 * 64;
+  send_picture(new_picture(2, 256, STYLE_NATURAL, 1'b1), ENABLE_ALL);
+  pause_between_ctus(settings.strength);
+  pause_between_ctus(settings.strength);
+  word_limit = -1;
+  beat_limit = -1;
+  wait_traffic_done();
+
+  // the picture ends with its last output beat
+  settings = random_config(3, 3, 4, 0, 2);
+  expect_read(ADDR_STATUS, STATUS_DONE, 5'b11100);
+  expect_write(ADDR_STRENGTH, settings.strength, STATUS_DONE);
+  write_config(settings, 4);
+  commit();
+  send_picture(new_picture(1, 64, STYLE_HIGH_CONTRAST), ENABLE_ALL);
   wait_traffic_done();
 endtask
 
@@ -384,11 +488,13 @@ task automatic run_column_59();
   wait_traffic_done();
 endtask
 
-// every luma and Cb table entry, with classes wider than eight bits
+// every luma and Cb table entry, with classes wider than eight bits, loaded
+// back to back
 task automatic run_full_tables();
   config_t settings = random_config(11, 9, 4);
   settings.classifier[2] = random_classifier(2, 4, settings.classes[2]);
-  write_config(settings, 4);
+  write_config(settings, 4, 1'b0);
+  write_tables_back_to_back(settings);
   commit();
   send_picture(new_picture(1, 128), ENABLE_RANDOM);
   wait_traffic_done();
