@@ -7,6 +7,11 @@ and were given only the requirements and the plan. Each finding was shown
 with a failing case. The plan was then fixed as the table says, and no
 requirement was eased.
 
+A second review of the plan, after the first full pass, gave R9 to R12. The
+design already had the picture-end flag (R9) and the busy status (R10), and
+its window credits held the latency after a stall (R11). R12 changed the RTL.
+Each case has a directed test in the bench.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -56,3 +61,23 @@ requirement was eased.
      - high
      - The core decides every write in one cycle from its own state and returns the result with the acknowledge. The ring node answers from that status.
      - testbench cases with a write on each cycle around the taking of a picture-start word, and a write in the first ring cycle after a ring reset in mid-picture
+   * - R9
+     - A 7,680 x 4,224 picture ends on a full CTU row. With only a picture-start flag the core cannot tell its end from a pause between CTUs, so either the next picture's table writes are refused and the block hangs, or a late word in mid-picture lets a write change offsets in use.
+     - high
+     - The parameter word carries a picture-end flag, and the picture ends when the last output beat of that CTU is transferred. A pause is never taken as the end, and writes in it are refused.
+     - ``test=picture_edges``: a 256 x 256 picture of full CTU rows, paused between CTUs and between CTU rows, with writes and a commit refused in the pauses and applied after the end
+   * - R10
+     - The ring port has no ready signal, and a write takes about 60 ns to cross. Offset words sent back to back would be lost, as would a word sent during a ring reset or the three cycles after it.
+     - medium
+     - The ring moves every flit every cycle, so flow control is the busy status: a request within 10 cycles of the last one that was not busy is answered busy with no effect, and the controller resends it, in order for table halves. Flits during a ring reset and at the first three edges after it are ignored and not passed on.
+     - ``test=full_tables``, which loads its tables with packets on consecutive cycles and resends the busy ones, and ``test=ring_reset`` with flits during the reset
+   * - R11
+     - After six cycles of ``out_ready`` low, six results queue behind the output register. At full input rate the queue never drains, and later windows take 11 cycles against 10.
+     - medium
+     - Held by the design: the input takes a beat only while at most 12 windows are accepted and not yet transferred, which bounds the queue and the latency. The specification now states the limit for every beat with ``out_ready`` high from its acceptance.
+     - ``test=stalls`` with isolated stalls of 1 to 20 cycles, in the last group row and before the final beat, and the latency check in every run (largest 10)
+   * - R12
+     - The core alone is reset in mid-CTU while the parser and deblocking stage carry on. The next word has no picture-start flag and is taken, and the old CTU's remaining beats are framed as a new CTU with tables that were never rewritten.
+     - high
+     - Outside a picture the core takes only a picture-start word, and only after a commit. Any other word waits and the stream stops. The parser and the deblocking stage are reset with the block and restart at a picture start.
+     - ``test=core_reset``: after a reset in mid-picture the old stream carries on, and no beat is taken until a second reset
