@@ -15,13 +15,13 @@ Hand-off views
 ================ ================================== ================ ===============
 view             file                               made by          state
 ================ ================================== ================ ===============
-layout           ``build/ilf/6_final.gds``          ``make gds``     r05, fails DRC
-abstract         ``build/ilf/views/ilf.lef``        ``make views``   not recorded
-timing, SS       ``build/ilf/views/ilf_ss.lib``     ``make views``   not recorded
-timing, FF       ``build/ilf/views/ilf_ff.lib``     ``make views``   not recorded
-netlist          ``build/ilf/views/ilf.v``          ``make views``   not recorded
-parasitics       ``build/ilf/views/ilf.spef``       ``make views``   not recorded
-constraints      ``build/ilf/views/ilf.sdc``        ``make views``   not recorded
+layout           ``build/ilf/6_final.gds``          ``make gds``     r08, passes DRC
+abstract         ``build/ilf/views/ilf.lef``        ``make views``   r08
+timing, SS       ``build/ilf/views/ilf_ss.lib``     ``make views``   r08
+timing, FF       ``build/ilf/views/ilf_ff.lib``     ``make views``   r08
+netlist          ``build/ilf/views/ilf.v``          ``make views``   r08
+parasitics       ``build/ilf/views/ilf.spef``       ``make views``   r08
+constraints      ``build/ilf/views/ilf.sdc``        ``make views``   r08
 pin order        ``constraints/pin_order.txt``      in the checkout  written
 ================ ================================== ================ ===============
 
@@ -47,7 +47,9 @@ after the freeze. The outline follows from the area synthesized at that
 commit: 13,592 um2 of standard cells (79,827 cells), 16,140 um2 once the
 flip-flops are scan ones, and 16,152 um2 of SRAM, at 63% utilization and 2:1,
 which gives a core of 51,268 um2 and a die of 163.35 x 326.70 um. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Commit
+30186cf is one: outside a picture the core takes only a picture-start word
+(design review R12). It changed no pin and no outline.
 
 Pins and edges
 ==============
@@ -56,8 +58,8 @@ The west edge carries 192 pins on M4 and the south edge 53 pins on M5, in the
 order of ``constraints/pin_order.txt``. The north and east edges have no
 signal pins. Floorplan gives the order, pitch and layers. The pin order is
 frozen with the RTL, and the block is only handed off with the pin order
-unchanged since then. The outline is not frozen yet. Run r05 gives
-163.35 x 326.70 um, and the outline follows each synthesis until RTL freeze.
+unchanged since then. The outline, 163.35 x 326.70 um, was fixed at the RTL
+freeze and has not changed since.
 
 The supply pins are the M9 straps, which run the full core height with a VDD
 and a VSS strap alternating every 5 um.
@@ -75,8 +77,8 @@ Clocks
 groups, and ``ring_clk`` (100 MHz) on the south edge. The two are asynchronous,
 and no phase relation is assumed. In scan shift both run at 10 ns. Both clocks
 must run while either reset is asserted. The block's clock tree starts at
-each clock pin, and its insertion delay will be in the Liberty views. In r05
-the core clock had 338 ps of latency and 105 ps of skew.
+each clock pin, and its insertion delay is in the Liberty views. In r08 the
+core clock had 309 ps of latency at SS and 35 ps of skew.
 
 Reset sequence
 ==============
@@ -126,8 +128,8 @@ Scan
 ========= ============= ===================================== ==========
 chain     clock         ports                                 length
 ========= ============= ===================================== ==========
-0 to 6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   open
-7         ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       open
+0 to 6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   4,318 or 4,319
+7         ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       211
 ========= ============= ===================================== ==========
 
 In shift ``scan_en`` is held at 1 and both clocks run at 10 ns, with 4 ns of
@@ -136,8 +138,9 @@ external delay on ``scan_in`` and ``scan_out``. In functional mode
 300 ps output budget so that every output is constrained, but nothing outside
 needs to sample it.
 The SRAMs are disabled while ``scan_en`` is high, so the chains do not test
-them, and the block has no memory test of its own. The chain lengths are known
-once the chains are stitched in a recorded run.
+them, and the block has no memory test of its own. The chain lengths are
+those of r08, and each chain ends on a flip-flop next to its ``scan_out``
+pin.
 
 Supply
 ======
@@ -156,28 +159,15 @@ share of the budget.
 
 The grid was sized for about 137 mW at full load, 196 mA for each rail at
 0.7 V, of which the SRAMs take 37.2 mW by the specification's figures (see
-Floorplan, IR budget). Sign-off's power analysis of the routed block in r05
-gave 126.0 mW at the workload, 103.8 mW of it in the SRAMs, and a static drop
-of 1.64% (11.5 mV) at the worst rail. The SRAM share rests on their
+Floorplan, IR budget). Sign-off's power analysis of the routed block in r08
+gave 135.7 mW at the workload, 103.9 mW of it in the SRAMs, and a static drop
+of 2.38% (16.6 mV) at the worst rail. The SRAM share rests on their
 typical-only views and is an estimate, and so is the total.
 
 Open items
 ==========
 
-The second whole sign-off run (r05) ended in SIGNOFF FAIL. Its four misses
-below have fixes in later commits that no whole sign-off run has checked yet,
-and the other items are open as well:
-
-- setup at the parameter register's clock gate (-1.9 ps in r05), fixed in
-  the RTL
-- clock pin slew at TT (67.2 ps against 60 in r05), with the tree now built
-  to 40 ps
-- the ``scan_out`` budget in functional mode (a zero budget in r05), now
-  300 ps
-- 769 DRC markers for the M6 width at the M5 to M8 stacks (r05), with the
-  stacks now held to two rows of cuts
-- the power ratios, and the gated share, SLVT share, scan shift and chain
-  lengths of a final netlist within a recorded run
-- the density and congestion maps of a placement, against the regions in
-  Floorplan
-- the hand-off views, and the frozen outline
+The fifth whole sign-off run (r08) ended in SIGNOFF PASS, and the project's
+own checks pass except one. The SAO-only standard-cell power is 66.2% of the
+full load against the specification's 50% (``signoff/pending``), so the block
+is handed off as not signed off. The record of r08 gives the cause.

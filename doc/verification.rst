@@ -42,6 +42,10 @@ the three streams and the ring, and in each run it checks that:
   the last group row, beats of the last group row are taken at least three
   cycles apart, and no output beat leaves more than ten cycles after its
   window was complete
+- the ten-cycle limit also holds for every output beat for which ``out_ready``
+  was high from the acceptance of its completing beat until the beat was
+  shown, stalls or not, and a beat is taken only while at most 12 windows are
+  accepted and not yet transferred
 - the run ends before the testbench's watchdog
 
 The column_59 and stalls runs put flat blocks with small steps across CTU
@@ -66,12 +70,18 @@ idle            1     the workload's settings and commit, then no traffic for th
                       picture's cycles, prints the power window
 stalls          2     random stalls on all three streams with one-cycle pulses and low
                       stretches up to 400 cycles, random data on idle inputs, a short
-                      last CTU row, no beat lost or repeated (review R2)
+                      last CTU row, no beat lost or repeated (review R2), then input
+                      always valid with isolated stalls of 1 to 20 cycles, one in the
+                      last group row of each CTU and some before the final beat (R11)
 core_reset      3     core reset in mid-picture, a write during it refused, registers
-                      read 0 after it, the waiting picture needs tables and a commit,
-                      reset at 40 points of a register write crossing, a picture after
-ring_reset      4     ring reset in mid-picture, the request at the first three edges
-                      after it ignored and the next refused (review R8), writes lost at
+                      read 0 after it, the old stream carrying on with a word without
+                      the picture-start flag and no beat taken for 3,000 cycles (R12),
+                      the waiting picture needs tables and a commit, reset at 40 points
+                      of a register write crossing, a picture after, and a word after a
+                      picture-end word not started
+ring_reset      4     ring reset in mid-picture, flits during it and the request at the
+                      first three edges after it ignored and not passed on (R10), the
+                      next refused (review R8), writes lost at
                       six points between pictures, a write applied after a ring reset
                       between pictures
 both_resets     5     36 points from a random start state (in a picture, after a table
@@ -84,10 +94,13 @@ configuration   6     reset values, unmapped addresses and kinds, read-back of t
                       write on each cycle around the taking of a picture-start word
                       (review R8)
 picture_edges   7     high-contrast luma rows where the last group row reloads, in
-                      full and short CTUs (review R1)
+                      full and short CTUs (review R1), and a 256 x 256 picture of full
+                      CTU rows paused between CTUs and between CTU rows, with writes and
+                      a commit refused in the pauses and applied after its end (R9)
 column_59       8     a picture 60 CTUs wide, a full CTU row and a short one below it,
                       so every line-buffer SRAM is written and read back
-full_tables     9     all 256 entries of each offset table, classes wider than eight
+full_tables     9     the tables loaded by packets on consecutive ring cycles, each
+                      busy one sent again until done (R10), classes wider than eight
                       bits, random enables
 =============== ===== ==================================================================
 

@@ -36,6 +36,7 @@ puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps, %d pins ov
 if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_route.odb $build/5_eco.odb
+  file mtime $build/5_eco.odb [clock seconds]
 } else {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end

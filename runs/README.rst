@@ -98,3 +98,14 @@ stage did not produce the figure.
      - 104,328
      - 18,536
      - r07_fourth_signoff.rst
+   * - r08
+     - 86bb8a3
+     - final layout and GDS, whole sign-off run (PASS); SAO-only power ratio open
+     - +21.5
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 100,149
+     - 18,193
+     - r08_fifth_signoff.rst
