@@ -210,8 +210,8 @@ ring reset during a crossing                     applied if the request had reac
                                                  not otherwise; no response either way
 requests at the first three edges after a reset  ignored and not passed on
 ring write in a pause between CTUs of a picture  refused, no effect
-word without picture start outside a picture     not taken, the parameter stream stops until a
-                                                 core reset
+word without picture start outside a picture     held in the one-word queue and not taken, so
+                                                 ``par_ready`` stays low until a core reset
 ================================================ ==============================================
 
 Scan
