@@ -216,18 +216,16 @@ reported apart as an estimate. The SLVT share counts cells, with fill, taps
 and SRAMs left out, against 28%. The gated share counts the flip-flops whose
 clock comes from a clock gate, against 90%.
 
-======================================= ============================= ===================================
-check                                   netlist                       result
-======================================= ============================= ===================================
-four-state reset                        synthesized, commit 8639b90   no control output unknown
-SLVT share                              synthesized, commit 8639b90   3.5% of cells
-gated share                             synthesized, commit 1c5d59d   99.58% (29,986 of 30,112)
-gated share                             synthesized, commit 62df54e   99.59% (30,316 of 30,442)
-scan shift                              routed, commit 375bdda        all eight chains pass
-======================================= ============================= ===================================
-
-These results were taken on the netlists of the commits named, outside a whole
-sign-off run. Commit 62df54e is the design of r05.
+=================== =============================== ============================================
+check               netlist                         result
+=================== =============================== ============================================
+four-state reset    synthesized, r08 (86bb8a3)      no control output unknown
+SLVT share          routed, r08 (86bb8a3)           10.6% of cells (10,636 of 100,149)
+gated share         routed, r08 (86bb8a3)           99.58% (30,316 of 30,443)
+scan shift          routed, r08 (86bb8a3)           all eight chains pass, no wrong bit
+floorplan           placed, r08 (86bb8a3)           every item passes, utilization 64.0%
+power ratios        routed, r08 (86bb8a3)           idle 11.7% passes, SAO-only 66.2% fails
+=================== =============================== ============================================
 
 Sign-off
 ========
@@ -256,68 +254,59 @@ CI runs ``make test``, which runs these in turn:
 ``make signoff`` runs outside CI. It rebuilds every stage to GDS and the
 hand-off views, runs the whole sign-off, and then runs the project's scripts
 on the result, the power ratios included. Misses that may land stand in
-``signoff/pending`` with their figures, and that list is empty today.
+``signoff/pending`` with their figures.
 
 Status
 ======
 
 A result counts here only when ``runs/`` or a commit named here holds a record
-of it. Runs r01 and r02 were the trial synthesis and placement. Runs r03 and
-r05 are whole sign-off runs, and both ended in SIGNOFF FAIL, with 19 and 24
-checks passed.
+of it. Runs r03 and r05 to r07 were whole sign-off runs that ended in SIGNOFF
+FAIL, and their records give the misses and fixes. Run r08 (commit 86bb8a3)
+ended in SIGNOFF PASS with 28 checks passed. Its figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 60
 
    * - item
-     - r03 (commit 375bdda)
-     - r05 (commit 62df54e)
-   * - testbench on the RTL, gate-level testbench
+     - r08 (commit 86bb8a3)
+   * - testbench on the RTL and on the netlists
      - pass, ``ctu_cycles`` 4,227, ``latency_cycles`` 10
-     - pass
    * - coverage of lines and branches
-     - 100%
-     - 100%
-   * - mutants caught (at least 85%)
-     - 21 of 30, 70%, fail
-     - 27 of 30 over all modules, 17 of 20 in control logic
-   * - equivalence, LVS
+     - 100% and 100%
+   * - mutants caught (at least 85% and 70%)
+     - 27 of 30 over all modules, 18 of 20 in control logic
+   * - equivalence, LVS, crossings, structure
      - pass
-     - pass
-   * - crossings, structure
-     - fail, 17 unlisted crossings and 23 unread inputs
-     - pass
-   * - constrained outputs, exceptions, SDC
-     - fail, ``scan_out`` unconstrained and one exception unmatched
-     - constrained and exceptions pass, SDC fails on the zero ``scan_out``
-       budget
-   * - setup at SS
-     - -6.3 ps at the parameter register's clock gate
-     - -1.9 ps at the same gate, 1 of 63,032 endpoints
-   * - hold at SS and FF
-     - -45.7 ps at ``scan_in`` in shift
-     - +3.9 ps
+   * - setup at SS, hold at SS and FF
+     - +21.5 ps, +3.9 ps (FF)
    * - clock pin slew at TT (at most 60 ps)
-     - 68.8 ps, 2 pins
-     - 67.2 ps, 4 pins
+     - 29.7 ps
    * - static IR drop (at most 3%)
-     - 154.8% on VDD, SRAM supply pins floating
-     - 1.64%
-   * - DRC
-     - 71,354 markers in the old grid's via arrays
-     - 769 M6 width markers at the M5 to M8 stacks
+     - 2.38%
+   * - DRC, routing
+     - no violation, no open
    * - run record row (``runs/signoff.csv``)
-     - missing
-     - missing
+     - written
 
-Every r05 miss has a fix in a later commit. The parameter register's gate
-opens on the registered ready alone, the clock tree is built to 40 ps, the
-``scan_out`` budget in functional mode is 300 ps, and the M5 to M8 stacks hold
-two rows of cuts. None of these fixes has been through a whole sign-off run
-yet. Also open are the power ratios, which need three sign-off power runs on
-the routed design, and the SLVT and gated shares and scan shift of a final
-netlist within a recorded run.
+Five mutants survive. Three were worked through on the RTL, applied there by
+hand as the report describes them, and left every run passing. They change no
+port at the specified clocks, so no test can catch them:
 
-Every figure that rests on an SRAM path or on SRAM power is an estimate,
-because the SRAMs have only a typical view and estimated power.
+- the lane's context gate left shut during reset (``ilf_lane``): the context
+  registers are loaded at beat (1, 0) of every CTU before any window reads
+  them
+- the acknowledge synchronizer's output held at 1 (``ilf_sync`` in the ring
+  node): the node loads the answer and drops its request one ring cycle after
+  raising it, and by then the core, 15 times faster, has decided the request
+  and holds its status
+- a column-buffer entry loaded at every beat of its row instead of at column
+  63 (``ilf_window_column``): its last load is still the beat of column 63,
+  which is the value that the next CTU reads
+
+The other two change the end count of the luma line-buffer reader's running
+flag (``ilf_linebuf_reader``, lines 116 and 118). Applied by hand to the RTL
+as the report words them, both stop the stream at beat (1, 62) or lose the
+above row of column 63, and the bench catches them. The mutated netlists of
+the sign-off run differ from that reading in a way that its report does not
+show, so these two stay open as a possible gap in the bench.
