@@ -86,11 +86,13 @@ check-power-ratio``::
 The SAO-only share stays open. The instances' power, each logic cell counted
 with the unit whose registers it feeds, puts about 10.7 mW of the SAO-only
 run's 21.1 mW in the window unit's registers and logic and 6.9 mW in the clock
-tree, of which about 3 mW runs even when idle. SAO reads the same group rows
-and columns as the bilateral filter, so only the outer half of the luma rows
-above and below and two of the five chroma rows are the bilateral filter's
-alone. Gating those when no lane filters bilaterally would save about 2 mW
-and leave the share near 60%. A change that lowers the window unit's power in
-both runs alone would need to save about 10 mW of its 13 mW. Meeting 50% needs
+tree, of which about 3 mW runs even when idle. Within the window region, the
+lanes' window registers take 2.7 mW and the held columns 1.1 mW. SAO reads the
+same group rows and columns as the bilateral filter, and of the twelve
+neighbours in a lane's window it uses the two of its edge class. Gating the
+other neighbours and the bilateral filter's own rows of the held columns when
+no lane filters bilaterally would save about 2.5 mW, with their clock leaves,
+and leave the share near 58%. A change that lowers the window unit's power in
+both runs alike would need to save about 10 mW of its 13 mW. Meeting 50% needs
 a different window unit, for example row storage in SRAM, which no run has
 tried.
