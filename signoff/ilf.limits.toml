@@ -89,3 +89,9 @@ max = 4300
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# die of the outline frozen with the RTL, 163.35 x 326.70 um: the synthesized area
+# at 63% utilization on a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 53367
