@@ -8,3 +8,7 @@ run_layout = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 simulate_rtl = poppy sim --threads $(THREADS) --top $(1) -f
 simulate_netlist = poppy sim --threads $(THREADS) -nospecify --top $(1) -f
 simulate_gates = poppy sim -nospecify --top scan_shift_tb -f
+
+# equivalence
+include tools/eqcheck.mk
+EQUIV_TOOL_FILES := tools/eqcheck.mk tools/tools.mk
