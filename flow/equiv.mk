@@ -1,5 +1,3 @@
-include tools/eqcheck.mk
-
 EQUIV := $(BUILD)/equiv
 EQUIV_TOP := ilf
 EQUIV_CLOCKS := clk ring_clk
@@ -21,7 +19,7 @@ $(EQUIV)/synth/1_synth.v $(EQUIV)/synth/libraries.txt &: $(BUILD)/1_synth.v tool
 	  || (tail -20 $(EQUIV)/synth.log; false)
 	cmp $(EQUIV)/synth/1_synth.v $(BUILD)/1_synth.v || (rm -f $(EQUIV)/synth/1_synth.v; false)
 
-$(EQUIV)/in/ref.v: $(RTL_FILES) $(EQUIV)/synth/libraries.txt tools/eqcheck.mk flow/equiv.mk
+$(EQUIV)/in/ref.v: $(RTL_FILES) $(EQUIV)/synth/libraries.txt $(EQUIV_TOOL_FILES) flow/equiv.mk
 	$(call equiv_reference,$@,$(EQUIV)/synth/libraries.txt,$(EQUIV_UNCOMPARED),$(RTL_FILES)) \
 	  > $(EQUIV)/ref.log 2>&1 || (tail -20 $(EQUIV)/ref.log; rm -f $@; false)
 
@@ -30,7 +28,7 @@ $(EQUIV)/in/final.v: $(BUILD)/6_final.v scripts/remove_ports.py
 	python3 scripts/remove_ports.py --top $(EQUIV_TOP) $< $@ $(EQUIV_UNCOMPARED)
 
 # final netlist against the RTL
-$(EQUIV)/final.pass: $(EQUIV)/in/final.v $(EQUIV)/in/ref.v $(EQUIV)/synth/1_synth.v tools/eqcheck.mk flow/equiv.mk
+$(EQUIV)/final.pass: $(EQUIV)/in/final.v $(EQUIV)/in/ref.v $(EQUIV)/synth/1_synth.v $(EQUIV_TOOL_FILES) flow/equiv.mk
 	rm -f $@
 	$(call equiv_job,$(EQUIV),final,$(EQUIV)/synth/libraries.txt)
 	$(call equiv_prove,$(EQUIV),final) || (tail -5 $(EQUIV)/final.out; false)
