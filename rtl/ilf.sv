@@ -170,6 +170,8 @@ module ilf #(
   logic window_last;
   window_t [5:0] window;
   logic [LANES-1:0] bif_on;
+  logic [LANES-1:0][3:0] pair_on;
+  logic [LANES-1:0] ccsao_on;
 
   ilf_window u_window (
     .clk                (clk),
@@ -207,6 +209,8 @@ module ilf #(
     .chroma_write_data  (chroma_write_data),
     .chroma_read_data   (chroma_read_data),
     .bif_on             (bif_on),
+    .pair_on            (pair_on),
+    .ccsao_on           (ccsao_on),
     .window_valid       (window_valid),
     .window_last        (window_last),
     .window             (window)
@@ -276,6 +280,8 @@ module ilf #(
       .tbl_addr     (tbl_addr),
       .tbl_wdata    (tbl_wdata),
       .bif_on       (bif_on[k]),
+      .pair_on      (pair_on[k]),
+      .ccsao_on     (ccsao_on[k]),
       .lane_valid   (lane_valid[k]),
       .lane_out     (lane_out[k])
     );

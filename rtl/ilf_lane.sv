@@ -13,6 +13,8 @@ module ilf_lane #(
   input  logic [7:0]          tbl_addr,
   input  logic [31:0]         tbl_wdata,
   output logic                bif_on,
+  output logic [3:0]          pair_on,
+  output logic                ccsao_on,
   output logic                lane_valid,
   output ilf_pkg::offsets_t   lane_out
 );
@@ -61,15 +63,33 @@ module ilf_lane #(
   assign sao_set = cfg.sao[COMPONENT][ctx_param.sao_set[COMPONENT]];
 
   // a zero strength or an off type is treated as a disabled filter
+  logic bif_next;
+  logic [3:0] pair_next;
+
+  assign bif_next = ctx_param.bif_en[COMPONENT] & (cfg.bif_strength[COMPONENT] != 4'd0);
+
+  // Neighbour pairs that the window loads for this CTU: every pair for the
+  // bilateral filter, the SAO edge class and the CC-SAO direction otherwise.
+  // CC-SAO keeps its direction's pair with edge classification off too.
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_next[pair] = bif_next
+                      | (ctx_param.sao_en[COMPONENT] & sao_set.sao_type == 2'd2 & sao_set.edge_class == 2'(pair))
+                      | (ctx_param.ccsao_en[COMPONENT] & cfg.ccsao[COMPONENT].direction == 2'(pair));
+    end
+  end
+
   always_ff @(posedge context_clk) begin
     if (!rst_n) begin
       bif_active <= 1'b0;
       sao_active <= 1'b0;
       ccsao_active <= 1'b0;
+      pair_on <= '0;
     end else begin
-      bif_active <= ctx_param.bif_en[COMPONENT] & (cfg.bif_strength[COMPONENT] != 4'd0);
+      bif_active <= bif_next;
       sao_active <= ctx_param.sao_en[COMPONENT] & (sao_set.sao_type == 2'd1 | sao_set.sao_type == 2'd2);
       ccsao_active <= ctx_param.ccsao_en[COMPONENT];
+      pair_on <= pair_next;
     end
   end
 
@@ -86,10 +106,11 @@ module ilf_lane #(
   // one copy of the bilateral enable for each neighbour's operand isolation,
   // so none of them waits for a buffer tree
   always_ff @(posedge context_clk) begin
-    bif_isolate <= {12{ctx_param.bif_en[COMPONENT] & (cfg.bif_strength[COMPONENT] != 4'd0)}};
+    bif_isolate <= {12{bif_next}};
   end
 
   assign bif_on = bif_active;
+  assign ccsao_on = ccsao_active;
 
   // lane and filter clocks
   logic lane_clk;

@@ -42,6 +42,8 @@ module ilf_window (
   input  logic [127:0]            chroma_read_data,
 
   input  logic [5:0]              bif_on,
+  input  logic [5:0][3:0]         pair_on,
+  input  logic [5:0]              ccsao_on,
   output logic                    window_valid,
   output logic                    window_last,
   output ilf_pkg::window_t [5:0]  window
@@ -116,6 +118,10 @@ module ilf_window (
   logic [3:0][19:0] chroma_read_next;
   logic [2:0][39:0] luma_read;
   logic [3:0][19:0] chroma_read;
+  logic [79:0] luma_read_inner;
+  logic [39:0] luma_read_outer;
+  logic [59:0] chroma_read_inner;
+  logic [19:0] chroma_read_outer;
 
   assign chroma_wrap = next_column >= 6'd62;
   assign luma_wrap = next_column == 6'd63;
@@ -137,7 +143,20 @@ module ilf_window (
     end
   end
 
+  // The top half of luma row r-1, the bottom half of row r+1 and chroma row
+  // r-2 feed only the bilateral filter's outer taps, and the lower windows of
+  // the last group row. They load when the plane filters bilaterally or the
+  // beat lies in the last two group rows of its CTU.
+  logic luma_outer_on;
+  logic chroma_outer_on;
+  logic read_last_rows;
   logic read_clk;
+  logic luma_read_outer_clk;
+  logic chroma_read_outer_clk;
+
+  assign luma_outer_on = |bif_on[3:0];
+  assign chroma_outer_on = |bif_on[5:4];
+  assign read_last_rows = next_row + 7'd2 >= beat_rows;
 
   ilf_clock_gate u_read_gate (
     .clk       (clk),
@@ -146,10 +165,37 @@ module ilf_window (
     .gated_clk (read_clk)
   );
 
+  ilf_clock_gate u_luma_read_outer_gate (
+    .clk       (clk),
+    .enable    (beat_accept && (luma_outer_on || read_last_rows)),
+    .scan_en   (scan_en),
+    .gated_clk (luma_read_outer_clk)
+  );
+
+  ilf_clock_gate u_chroma_read_outer_gate (
+    .clk       (clk),
+    .enable    (beat_accept && (chroma_outer_on || read_last_rows)),
+    .scan_en   (scan_en),
+    .gated_clk (chroma_read_outer_clk)
+  );
+
   always_ff @(posedge read_clk) begin
-    luma_read <= luma_read_next;
-    chroma_read <= chroma_read_next;
+    luma_read_inner <= {luma_read_next[2][19:0], luma_read_next[1], luma_read_next[0][39:20]};
+    chroma_read_inner <= chroma_read_next[3:1];
   end
+
+  always_ff @(posedge luma_read_outer_clk) begin
+    luma_read_outer <= {luma_read_next[2][39:20], luma_read_next[0][19:0]};
+  end
+
+  always_ff @(posedge chroma_read_outer_clk) begin
+    chroma_read_outer <= chroma_read_next[0];
+  end
+
+  assign luma_read[0] = {luma_read_inner[19:0], luma_read_outer[19:0]};
+  assign luma_read[1] = luma_read_inner[59:20];
+  assign luma_read[2] = {luma_read_outer[39:20], luma_read_inner[79:60]};
+  assign chroma_read = {chroma_read_inner, chroma_read_outer};
 
   // left columns and the above-left corner
   logic corner_capture;
@@ -182,6 +228,7 @@ module ilf_window (
   logic held_first_column;
   logic held_picture_end;
   logic empty_shift;
+  logic shift_last_rows;
   logic window_centre;
   logic window_below;
   logic window_bottom;
@@ -194,6 +241,7 @@ module ilf_window (
   assign below_column = held_column - 7'd1;
   assign bottom_column = held_column - 7'd2;
   assign empty_shift = step_final && (step == 3'd2 || step == 3'd4);
+  assign shift_last_rows = beat_row + 7'd1 >= last_row;
   assign window_centre = beat_valid && beat_row >= 7'd2;
   assign window_below = (step == 3'd1 || step == 3'd3) && held_column >= 7'd1;
   assign window_bottom = (step == 3'd2 && held_column >= 7'd2) || step == 3'd4 || step == 3'd5;
@@ -273,25 +321,29 @@ module ilf_window (
   end
 
   ilf_window_region u_region (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .shift        (real_shift || empty_shift),
-    .shift_last   ((real_shift && beat_last_row) || empty_shift),
-    .column_zero  (real_shift && beat_column == 6'd0),
-    .read_luma    (luma_read),
-    .read_chroma  (chroma_read),
-    .beat_luma    (beat_data[39:0]),
-    .beat_chroma  (beat_data[59:40]),
-    .left         (left),
-    .load         (window_centre || window_below || window_bottom),
-    .select       (select),
-    .edge_flags   (edge_flags),
-    .last         (step == 3'd5 && held_picture_end),
-    .bif_on       (bif_on),
-    .window_valid (window_valid),
-    .window_last  (window_last),
-    .window       (window)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .shift              (real_shift || empty_shift),
+    .shift_last         ((real_shift && beat_last_row) || empty_shift),
+    .luma_outer_shift   ((real_shift && (luma_outer_on || shift_last_rows)) || empty_shift),
+    .chroma_outer_shift ((real_shift && (chroma_outer_on || shift_last_rows)) || empty_shift),
+    .column_zero        (real_shift && beat_column == 6'd0),
+    .read_luma          (luma_read),
+    .read_chroma        (chroma_read),
+    .beat_luma          (beat_data[39:0]),
+    .beat_chroma        (beat_data[59:40]),
+    .left               (left),
+    .load               (window_centre || window_below || window_bottom),
+    .select             (select),
+    .edge_flags         (edge_flags),
+    .last               (step == 3'd5 && held_picture_end),
+    .bif_on             (bif_on),
+    .pair_on            (pair_on),
+    .ccsao_on           (ccsao_on),
+    .window_valid       (window_valid),
+    .window_last        (window_last),
+    .window             (window)
   );
 
   // bottom rows to the line buffer: luma group row h-1, chroma rows h-2 and h-1

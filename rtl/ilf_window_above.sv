@@ -20,43 +20,71 @@ module ilf_window_above (
   logic [63:0][39:0] luma_entry;
   logic [1:0][31:0][39:0] chroma_entry;
 
-  // luma group row above, one group a column
-  for (genvar column = 0; column < 64; column++) begin : g_luma
-    logic gated_clk;
-    logic [39:0] value;
+  // luma group row above, one group a column, under a gate for each eight
+  for (genvar group = 0; group < 8; group++) begin : g_luma_group
+    logic group_write;
+    logic group_clk;
 
-    ilf_clock_gate u_gate (
+    assign group_write = luma_write && luma_index[5:3] == 3'(group);
+
+    ilf_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (luma_write && luma_index == 6'(column)),
+      .enable    (group_write),
       .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+      .gated_clk (group_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      value <= luma_data;
-    end
-
-    assign luma_entry[column] = value;
-  end
-
-  // chroma rows above, two columns an entry
-  for (genvar row = 0; row < 2; row++) begin : g_chroma_row
-    for (genvar pair = 0; pair < 32; pair++) begin : g_pair
+    for (genvar member = 0; member < 8; member++) begin : g_luma
       logic gated_clk;
       logic [39:0] value;
 
       ilf_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (chroma_write && chroma_row == 1'(row) && chroma_pair == 5'(pair)),
+        .clk       (group_clk),
+        .enable    (group_write && luma_index[2:0] == 3'(member)),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        value <= chroma_data;
+        value <= luma_data;
       end
 
-      assign chroma_entry[row][pair] = value;
+      assign luma_entry[group * 8 + member] = value;
+    end
+  end
+
+  // chroma rows above, two columns an entry, under a gate for each eight
+  for (genvar row = 0; row < 2; row++) begin : g_chroma_row
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      logic group_write;
+      logic group_clk;
+
+      assign group_write = chroma_write && chroma_row == 1'(row) && chroma_pair[4:3] == 2'(group);
+
+      ilf_clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (group_write),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      for (genvar member = 0; member < 8; member++) begin : g_pair
+        logic gated_clk;
+        logic [39:0] value;
+
+        ilf_clock_gate u_gate (
+          .clk       (group_clk),
+          .enable    (group_write && chroma_pair[2:0] == 3'(member)),
+          .scan_en   (scan_en),
+          .gated_clk (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          value <= chroma_data;
+        end
+
+        assign chroma_entry[row][group * 8 + member] = value;
+      end
     end
   end
 

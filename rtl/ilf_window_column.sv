@@ -39,23 +39,47 @@ module ilf_window_column (
     chroma_held <= beat_data[59:40];
   end
 
-  // one entry a group row
-  for (genvar row = 0; row < 64; row++) begin : g_entry
-    logic gated_clk;
-    logic [79:0] value;
+  // one entry a group row, in eight groups of eight rows with a gate and a
+  // copy of the entry data each, so that the data pins and the clock below a
+  // group stay still except at the write of one of its rows
+  logic entry_write;
+  logic [79:0] entry_data;
 
-    ilf_clock_gate u_gate (
+  assign entry_write = beat_valid && beat_column == 6'd63;
+  assign entry_data = {beat_data[59:40], chroma_held, beat_data[39:0]};
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic group_write;
+    logic group_clk;
+    logic [79:0] group_data;
+
+    assign group_write = entry_write && beat_row[5:3] == 3'(group);
+    assign group_data = entry_data & {80{group_write}};
+
+    ilf_clock_gate u_group_gate (
       .clk       (clk),
-      .enable    (beat_valid && beat_column == 6'd63 && beat_row == 6'(row)),
+      .enable    (group_write),
       .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+      .gated_clk (group_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      value <= {beat_data[59:40], chroma_held, beat_data[39:0]};
-    end
+    for (genvar member = 0; member < 8; member++) begin : g_entry
+      logic gated_clk;
+      logic [79:0] value;
 
-    assign entry[row] = value;
+      ilf_clock_gate u_gate (
+        .clk       (group_clk),
+        .enable    (group_write && beat_row[2:0] == 3'(member)),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        value <= group_data;
+      end
+
+      assign entry[group * 8 + member] = value;
+    end
   end
 
   // read a row as its first beat is accepted, before this CTU overwrites it

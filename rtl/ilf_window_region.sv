@@ -5,6 +5,8 @@ module ilf_window_region (
 
   input  logic                    shift,
   input  logic                    shift_last,
+  input  logic                    luma_outer_shift,
+  input  logic                    chroma_outer_shift,
   input  logic                    column_zero,
   input  logic [2:0][39:0]        read_luma,
   input  logic [3:0][19:0]        read_chroma,
@@ -17,6 +19,8 @@ module ilf_window_region (
   input  logic [7:0]              edge_flags,
   input  logic                    last,
   input  logic [5:0]              bif_on,
+  input  logic [5:0][3:0]         pair_on,
+  input  logic [5:0]              ccsao_on,
   output logic                    window_valid,
   output logic                    window_last,
   output ilf_pkg::window_t [5:0]  window
@@ -70,6 +74,23 @@ module ilf_window_region (
       3: return (column >= 0) ? KEEP_EVERY : ((column >= -3) ? KEEP_LAST : KEEP_NONE);
       default: return (column <= 0) ? KEEP_LAST : KEEP_NONE;
     endcase
+  endfunction
+
+  // Held bits that only the bilateral filter's outer taps read, by the
+  // convention above (luma position 3 is the left group of the next beat's
+  // window, position 4 its centre). The lower windows of the last group row
+  // read some of them for SAO too, so their gate runs in the last two rows.
+  function automatic logic [39:0] luma_outer(input int row, input int position);
+    if (row == 0 && position == 3) return 40'h00_3fff_ffff;
+    if (row == 0 && position == 4) return 40'h00_000f_ffff;
+    if (row == 1 && position == 3) return 40'h00_3ff0_03ff;
+    if (row == 2 && position == 3) return 40'hff_fff0_03ff;
+    if (row == 2 && position == 4) return 40'hff_fff0_0000;
+    return '0;
+  endfunction
+
+  function automatic logic chroma_outer(input int row, input int position);
+    return (row == 0 && position >= 5) || (row == 2 && position == 3);
   endfunction
 
   logic [3:0][4:0][39:0] luma_held;
@@ -134,12 +155,40 @@ module ilf_window_region (
     .gated_clk (last_clk)
   );
 
+  logic luma_outer_clk;
+  logic chroma_outer_clk;
+
+  ilf_clock_gate u_luma_outer_gate (
+    .clk       (clk),
+    .enable    (luma_outer_shift),
+    .scan_en   (scan_en),
+    .gated_clk (luma_outer_clk)
+  );
+
+  ilf_clock_gate u_chroma_outer_gate (
+    .clk       (clk),
+    .enable    (chroma_outer_shift),
+    .scan_en   (scan_en),
+    .gated_clk (chroma_outer_clk)
+  );
+
   for (genvar row = 0; row < 4; row++) begin : g_luma_row
     for (genvar position = 0; position < 5; position++) begin : g_position
       if (luma_keep(row, position) == KEEP_EVERY) begin : g_every
+        localparam logic [39:0] OUTER = luma_outer(row, position);
         logic [39:0] value;
-        always_ff @(posedge every_clk) begin
-          value <= luma_view[row][position];
+        for (genvar index = 0; index < 40; index++) begin : g_bit
+          logic held_bit;
+          if (OUTER[index]) begin : g_outer
+            always_ff @(posedge luma_outer_clk) begin
+              held_bit <= luma_view[row][position][index];
+            end
+          end else begin : g_inner
+            always_ff @(posedge every_clk) begin
+              held_bit <= luma_view[row][position][index];
+            end
+          end
+          assign value[index] = held_bit;
         end
         assign luma_held[row][position] = value;
       end else if (luma_keep(row, position) == KEEP_LAST) begin : g_last
@@ -156,7 +205,13 @@ module ilf_window_region (
 
   for (genvar row = 0; row < 5; row++) begin : g_chroma_row
     for (genvar position = 0; position < 7; position++) begin : g_position
-      if (chroma_keep(row, position) == KEEP_EVERY) begin : g_every
+      if (chroma_keep(row, position) == KEEP_EVERY && chroma_outer(row, position)) begin : g_outer
+        logic [19:0] value;
+        always_ff @(posedge chroma_outer_clk) begin
+          value <= chroma_view[row][position];
+        end
+        assign chroma_held[row][position] = value;
+      end else if (chroma_keep(row, position) == KEEP_EVERY) begin : g_every
         logic [19:0] value;
         always_ff @(posedge every_clk) begin
           value <= chroma_view[row][position];
@@ -221,6 +276,9 @@ module ilf_window_region (
   assign chroma_column_ok = {~edge_flags[RIGHT_TWO], ~edge_flags[RIGHT_ONE], 1'b1,
                              ~edge_flags[LEFT_ONE], ~edge_flags[LEFT_TWO]};
 
+  // neighbour sets: the four edge pairs of SAO and CC-SAO, then the outer taps
+  localparam int NEIGHBOUR_SET [12] = '{4, 2, 1, 3, 4, 0, 0, 4, 3, 1, 2, 4};
+
   // lane windows: lanes 0-3 luma in beat order, lane 4 Cb, lane 5 Cr
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     window_t next_window;
@@ -229,8 +287,13 @@ module ilf_window_region (
     logic [11:0][9:0] neighbour;
     logic [9:0] center_ccsao;
     logic [9:0] center_sao;
+    logic [4:0] set_on;
     logic gated_clk;
 
+    assign set_on = {bif_on[lane], pair_on[lane]};
+
+    // A neighbour of a set that no filter of this CTU reads is held at zero,
+    // so its register input is still while its clock is stopped.
     always_comb begin
       int row;
       int column;
@@ -249,6 +312,7 @@ module ilf_window_region (
           sample = chroma_window[row][column][10 * (lane % 2) +: 10];
           ok = chroma_row_ok[row] & chroma_column_ok[column];
         end
+        ok = ok & set_on[NEIGHBOUR_SET[k]];
         next_window.neighbour[k] = sample & {10{ok}};
         next_window.available[k] = ok;
       end
@@ -262,9 +326,10 @@ module ilf_window_region (
         next_window.colocated[0] = luma_window[1][1][9:7];
         next_window.colocated[1] = chroma_window[2][2][10 * ((lane + 1) % 2) + 7 +: 3];
       end
+      next_window.colocated = next_window.colocated & {6{ccsao_on[lane]}};
       next_window.center_bif = {2{sample}};
       next_window.center_sao = sample;
-      next_window.center_ccsao = sample;
+      next_window.center_ccsao = sample & {10{ccsao_on[lane]}};
     end
 
     ilf_clock_gate u_gate (
@@ -275,11 +340,46 @@ module ilf_window_region (
     );
 
     always_ff @(posedge gated_clk) begin
-      colocated <= next_window.colocated;
-      available <= next_window.available;
-      neighbour <= next_window.neighbour;
-      center_ccsao <= next_window.center_ccsao;
       center_sao <= next_window.center_sao;
+    end
+
+    // each neighbour set loads only while a filter of the CTU reads it
+    for (genvar set = 0; set < 5; set++) begin : g_set
+      logic set_clk;
+
+      ilf_clock_gate u_set_gate (
+        .clk       (clk),
+        .enable    (load && set_on[set]),
+        .scan_en   (scan_en),
+        .gated_clk (set_clk)
+      );
+
+      for (genvar k = 0; k < 12; k++) begin : g_neighbour
+        if (NEIGHBOUR_SET[k] == set) begin : g_member
+          logic held_available;
+          logic [9:0] held_neighbour;
+          always_ff @(posedge set_clk) begin
+            held_available <= next_window.available[k];
+            held_neighbour <= next_window.neighbour[k];
+          end
+          assign available[k] = held_available;
+          assign neighbour[k] = held_neighbour;
+        end
+      end
+    end
+
+    logic ccsao_clk;
+
+    ilf_clock_gate u_ccsao_gate (
+      .clk       (clk),
+      .enable    (load && ccsao_on[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (ccsao_clk)
+    );
+
+    always_ff @(posedge ccsao_clk) begin
+      colocated <= next_window.colocated;
+      center_ccsao <= next_window.center_ccsao;
     end
 
     // The bilateral copies of the centre load only while that filter is on, so
