@@ -12,7 +12,8 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/views/ilf_ss.lib $(BUILD)/views/ilf_ff.lib
+VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef _ss.lib _ff.lib .v .spef .sdc _pins.txt)
+views: $(VIEWS)
 
 # clock tree
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
@@ -61,6 +62,15 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(KIT_GDS)
 $(BUILD)/views/ilf_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(BUILD)/views
 	VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_$*.log)
+
+$(BUILD)/views/ilf.lef $(BUILD)/views/ilf_pins.txt $(BUILD)/views/ilf.sdc $(BUILD)/views/ilf.v $(BUILD)/views/ilf.spef &: \
+  $(BUILD)/6_final.odb $(BUILD)/6_final.sdc $(BUILD)/6_final.v $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER= ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf.log)
+
+$(BUILD)/views/ilf.gds: $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/views
+	cp $< $@
 
 # scan shift through every chain of the final netlist
 scan-sim: $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
