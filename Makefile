@@ -98,5 +98,6 @@ picture: $(BUILD)/6_final.def
 # the whole sign-off from a clean checkout, then the project's own checks on the result
 signoff: final gds views
 	signoff run signoff/ilf.toml --out build/signoff/ilf
-	$(MAKE) equiv scan-sim check-floorplan check-reset-x check-slvt check-gated
-	$(MAKE) check-power-runs check-power-ratio
+	$(MAKE) equiv scan-sim check-floorplan check-views check-reset-x check-slvt check-gated
+	$(MAKE) -j 3 check-power-runs
+	$(MAKE) check-power-ratio power-breakdown

@@ -50,15 +50,31 @@ check-gated-case:
 
 # power of the idle and SAO-only runs against the full load, on the routed design
 POWER_RUNS := workload idle sao_only
+POWER_LIBRARIES := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_*VT_TT_nldm_211120.lib.gz)) \
+  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz) \
+  $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib)
 
-check-power-runs: $(BUILD)/6_final.def
-	for run in $(POWER_RUNS); do \
-	  signoff run signoff/ilf.toml --only power -D workload=test=$$run --out $(SIGNOFF_OUT)/power-$$run || exit 1; \
-	done
+.PHONY: power-breakdown
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/power-$(run)/report.json)
 
-check-power-ratio: check-power-runs
+# the three runs are independent, so make -j 3 takes them side by side
+check-power-runs: $(POWER_REPORTS)
+
+$(SIGNOFF_OUT)/power-%/report.json: $(BUILD)/6_final.def
+	signoff run signoff/ilf.toml --only power -D workload=test=$* --out $(SIGNOFF_OUT)/power-$*
+
+check-power-ratio: $(POWER_REPORTS)
 	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
 	  --idle $(SIGNOFF_OUT)/power-idle/report.json --sao-only $(SIGNOFF_OUT)/power-sao_only/report.json
+
+# standard-cell power of the three runs by unit and by kind
+power-breakdown: $(POWER_REPORTS)
+	mkdir -p $(CHECKS)
+	rm -rf $(CHECKS)/power_breakdown
+	python3 scripts/power_breakdown.py --netlist $(BUILD)/6_final.v --libraries $(POWER_LIBRARIES) \
+	  --work $(CHECKS)/power_breakdown $(foreach run,$(POWER_RUNS),$(run)=$(SIGNOFF_OUT)/power-$(run)) \
+	  > $(CHECKS)/power_breakdown.txt || (cat $(CHECKS)/power_breakdown.txt; false)
+	cat $(CHECKS)/power_breakdown.txt
 
 check-power-ratio-case:
 	mkdir -p $(CHECKS)
@@ -76,4 +92,43 @@ check-power-ratio-case:
 	  > $(CHECKS)/power_ratio_swapped.txt
 	grep -q "not on test=idle" $(CHECKS)/power_ratio_swapped.txt
 
-check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case
+check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case
+
+# hand-off views, opened as the chip's integration opens them
+VIEW_CHECK := python3 scripts/check_views.py --sram-lib $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram7_256x32.lib
+VIEW_CASES := tests/cases
+
+.PHONY: check-views check-views-case
+
+# The resets have no hold check in the constraints, so their models carry
+# setup arcs only, and the kit ships no layout for the SRAMs.
+check-views: views
+	mkdir -p $(CHECKS)
+	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from signoff/ilf.toml \
+	  --no-hold rst_n ring_rst_n --allow-empty 'fakeram*' --compare --work $(CHECKS)/views
+
+check-views-case:
+	mkdir -p $(CHECKS)
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_lef_bad/pin_order.txt --lef $(VIEW_CASES)/views_lef_bad/ilf.lef \
+	  --pins $(VIEW_CASES)/views_lef_bad/ilf_pins.txt > $(CHECKS)/views_lef_bad.txt
+	grep -q "^FAIL views pin_order" $(CHECKS)/views_lef_bad.txt
+	grep -q "^  west edge, place 2: clk where the pin order has in_ready" $(CHECKS)/views_lef_bad.txt
+	grep -q "^  scan_en: M5 .* is not on the south edge" $(CHECKS)/views_lef_bad.txt
+	grep -q "^  VDD: pin shapes on M9, not on M8 and M9" $(CHECKS)/views_lef_bad.txt
+	grep -q "^  M7: no obstruction" $(CHECKS)/views_lef_bad.txt
+	grep -q "^  M4: obstruction over pin in_valid" $(CHECKS)/views_lef_bad.txt
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_lib_bad/pin_order.txt \
+	  --liberty ss=$(VIEW_CASES)/views_lib_bad/ilf_ss.lib ff=$(VIEW_CASES)/views_lib_bad/ilf_ff.lib > $(CHECKS)/views_lib_bad.txt
+	grep -q "^  ring_clk: not a clock pin" $(CHECKS)/views_lib_bad.txt
+	grep -q "^  in_valid: no hold arc" $(CHECKS)/views_lib_bad.txt
+	grep -q "^FAIL views liberty_corners: 1 FF outputs within 10% of SS" $(CHECKS)/views_lib_bad.txt
+	for constraints in signoff_helper slow_library; do \
+	  ! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_sdc_bad/pin_order.txt --netlist $(VIEW_CASES)/views_sdc_bad/ilf.v \
+	    --sdc $(VIEW_CASES)/views_sdc_bad/$$constraints.sdc --work $(CHECKS)/views_sdc_$$constraints \
+	    > $(CHECKS)/views_sdc_$$constraints.txt || exit 1; \
+	done
+	grep -q "^  line 4: names /opt/signoff/sdc.tcl" $(CHECKS)/views_sdc_signoff_helper.txt
+	grep -q "^  ff: Error .*library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found" $(CHECKS)/views_sdc_slow_library.txt
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_gds_bad/pin_order.txt --gds $(VIEW_CASES)/views_gds_bad/ilf.gds \
+	  --allow-empty 'fakeram*' > $(CHECKS)/views_gds_bad.txt
+	grep -q "^  DFFHQNx1_ASAP7_75t_R: empty cell" $(CHECKS)/views_gds_bad.txt
