@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set scan_chain_clocks {clk 7 ring_clk 1}
+set scan_chain_reach 40.0
 if {![info exists scan_chain_file]} {
   set scan_chain_file $build/scan_chains.txt
 }
@@ -124,6 +125,261 @@ proc scan_balanced_split {units groups} {
   return $result
 }
 
+# the clock net above a flip-flop, through buffers and inverters
+proc scan_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  set seen {}
+  while {![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[scan_flop_master [$cell getMaster]] || ![scan_single_input_cell $cell]} {
+      break
+    }
+    set net [[$cell getFirstInput] getNet]
+  }
+  $net getName
+}
+
+# The flip-flops of one clock net can lie in two columns or a ring around
+# the logic they feed, where bands would cross the gap on every row. Each
+# net is therefore walked from its unit nearest the given point to the
+# nearest unit left, and the walk is shortened by reversing stretches of it.
+proc scan_group_order {units x y} {
+  set count [llength $units]
+  if {$count < 3} {
+    set first [lindex $units 0]
+    set last [lindex $units end]
+    if {abs([dict get $last x] - $x) + abs([dict get $last y] - $y)
+        < abs([dict get $first x] - $x) + abs([dict get $first y] - $y)} {
+      return [lreverse $units]
+    }
+    return $units
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set ux($i) [dict get [lindex $units $i] x]
+    set uy($i) [dict get [lindex $units $i] y]
+  }
+
+  # nearest unit left
+  set left {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend left $i
+  }
+  set order {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e12
+    set k 0
+    foreach i $left {
+      set distance [expr {abs($ux($i) - $x) + abs($uy($i) - $y)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+      incr k
+    }
+    set i [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $i
+    set x $ux($i)
+    set y $uy($i)
+  }
+
+  # nearest neighbours of each unit
+  set neighbours 8
+  for {set i 0} {$i < $count} {incr i} {
+    set distances {}
+    for {set j 0} {$j < $count} {incr j} {
+      if {$j != $i} {
+        lappend distances [list $j [expr {abs($ux($i) - $ux($j)) + abs($uy($i) - $uy($j))}]]
+      }
+    }
+    set near($i) [lmap item [lrange [lsort -real -index 1 $distances] 0 [expr {$neighbours - 1}]] {lindex $item 0}]
+  }
+  set last [expr {$count - 1}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set improved 0
+    set k 0
+    foreach i $order {
+      set position($i) $k
+      incr k
+    }
+
+    # reversals that join a unit to one of its neighbours
+    for {set i 0} {$i < $count} {incr i} {
+      foreach j $near($i) {
+        set p $position($i)
+        set q $position($j)
+        if {$p > $q} {
+          lassign [list $p $q] q p
+        }
+        if {$q <= $p + 1} {
+          continue
+        }
+        set a [lindex $order $p]
+        set b [lindex $order [expr {$p + 1}]]
+        set c [lindex $order $q]
+        set gain [expr {abs($ux($a) - $ux($b)) + abs($uy($a) - $uy($b))
+                        - abs($ux($a) - $ux($c)) - abs($uy($a) - $uy($c))}]
+        if {$q < $last} {
+          set d [lindex $order [expr {$q + 1}]]
+          set gain [expr {$gain + abs($ux($c) - $ux($d)) + abs($uy($c) - $uy($d))
+                          - abs($ux($b) - $ux($d)) - abs($uy($b) - $uy($d))}]
+        }
+        if {$gain > 1e-6} {
+          set order [concat [lrange $order 0 $p] [lreverse [lrange $order [expr {$p + 1}] $q]] \
+                       [lrange $order [expr {$q + 1}] end]]
+          for {set k [expr {$p + 1}]} {$k <= $q} {incr k} {
+            set position([lindex $order $k]) $k
+          }
+          set improved 1
+        }
+      }
+    }
+
+    # stretches of up to three units moved beside a neighbour, the stray
+    # units that the walk took last among them
+    foreach length {1 2 3} {
+      for {set start 1} {$start + $length - 1 <= $last} {incr start} {
+        set end [expr {$start + $length - 1}]
+        set previous [lindex $order [expr {$start - 1}]]
+        set first [lindex $order $start]
+        set final [lindex $order $end]
+        set gain [expr {abs($ux($previous) - $ux($first)) + abs($uy($previous) - $uy($first))}]
+        if {$end < $last} {
+          set next [lindex $order [expr {$end + 1}]]
+          set gain [expr {$gain + abs($ux($final) - $ux($next)) + abs($uy($final) - $uy($next))
+                          - abs($ux($previous) - $ux($next)) - abs($uy($previous) - $uy($next))}]
+        }
+        if {$gain <= 1e-6} {
+          continue
+        }
+        set best_gain 1e-6
+        set best {}
+        foreach m [concat $near($first) $near($final)] {
+          set pm $position($m)
+          if {$pm >= $start && $pm <= $end} {
+            continue
+          }
+          foreach pu [list [expr {$pm - 1}] $pm] {
+            set pv [expr {$pu + 1}]
+            if {$pu < 0 || ($pu >= $start - 1 && $pu <= $end)} {
+              continue
+            }
+            set u [lindex $order $pu]
+            if {$pv <= $last} {
+              set v [lindex $order $pv]
+              set base [expr {abs($ux($u) - $ux($v)) + abs($uy($u) - $uy($v))}]
+              set forward [expr {abs($ux($u) - $ux($first)) + abs($uy($u) - $uy($first))
+                                 + abs($ux($final) - $ux($v)) + abs($uy($final) - $uy($v)) - $base}]
+              set backward [expr {abs($ux($u) - $ux($final)) + abs($uy($u) - $uy($final))
+                                  + abs($ux($first) - $ux($v)) + abs($uy($first) - $uy($v)) - $base}]
+            } else {
+              set forward [expr {abs($ux($u) - $ux($first)) + abs($uy($u) - $uy($first))}]
+              set backward [expr {abs($ux($u) - $ux($final)) + abs($uy($u) - $uy($final))}]
+            }
+            if {$gain - $forward > $best_gain} {
+              set best_gain [expr {$gain - $forward}]
+              set best [list $u 0]
+            }
+            if {$gain - $backward > $best_gain} {
+              set best_gain [expr {$gain - $backward}]
+              set best [list $u 1]
+            }
+          }
+        }
+        if {$best eq ""} {
+          continue
+        }
+        lassign $best u reversed
+        set stretch [lrange $order $start $end]
+        if {$reversed} {
+          set stretch [lreverse $stretch]
+        }
+        set order [lreplace $order $start $end]
+        set at [expr {[lsearch -exact -integer $order $u] + 1}]
+        set order [linsert $order $at {*}$stretch]
+        set k 0
+        foreach i $order {
+          set position($i) $k
+          incr k
+        }
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  lmap i $order {lindex $units $i}
+}
+
+# splits units into clusters whose members lie within reach of one another
+proc scan_clusters {units reach} {
+  set count [llength $units]
+  for {set i 0} {$i < $count} {incr i} {
+    set ux($i) [dict get [lindex $units $i] x]
+    set uy($i) [dict get [lindex $units $i] y]
+    set parent($i) $i
+    lappend cell([expr {int(floor($ux($i) / $reach))}],[expr {int(floor($uy($i) / $reach))}]) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set cx [expr {int(floor($ux($i) / $reach))}]
+    set cy [expr {int(floor($uy($i) / $reach))}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+        if {![info exists cell($key)]} {
+          continue
+        }
+        foreach j $cell($key) {
+          if {$j >= $i || abs($ux($i) - $ux($j)) + abs($uy($i) - $uy($j)) > $reach} {
+            continue
+          }
+          set a $i
+          while {$parent($a) != $a} {
+            set a $parent($a)
+          }
+          set b $j
+          while {$parent($b) != $b} {
+            set b $parent($b)
+          }
+          set parent($a) $b
+          set parent($i) $b
+        }
+      }
+    }
+  }
+  set clusters {}
+  for {set i 0} {$i < $count} {incr i} {
+    set root $i
+    while {$parent($root) != $root} {
+      set root $parent($root)
+    }
+    dict lappend clusters $root [lindex $units $i]
+  }
+  dict values $clusters
+}
+
+proc scan_group {units} {
+  set flops {}
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    lappend flops {*}[dict get $unit flops]
+    set x [expr {$x + [dict get $unit x] / [llength $units]}]
+    set y [expr {$y + [dict get $unit y] / [llength $units]}]
+  }
+  dict create units $units flops $flops x $x y $y
+}
+
 proc scan_location {iterm} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[$iterm getInst] getLocation] x y
@@ -226,7 +482,7 @@ proc scan_unit {flops} {
     set x [expr {$x + $fx / [llength $flops]}]
     set y [expr {$y + $fy / [llength $flops]}]
   }
-  dict create flops $flops x $x y $y
+  dict create flops $flops x $x y $y group [scan_clock_net [$block findInst [lindex $flops 0]]]
 }
 
 set units_of {}
@@ -294,11 +550,69 @@ foreach {clock count} $scan_chain_clocks {
     set units [lreplace $units $end_index $end_index]
   }
 
-  set units [lsort -real -index 1 [lmap unit $units {list $unit [dict get $unit x]}]]
-  set units [lmap item $units {lindex $item 0}]
-  foreach strip [scan_balanced_split $units $count] port $ports {
+  # Flip-flops under different clock gates share little of the tree, so the
+  # derates on the rest part them, and scan hops between them took 10,747 of
+  # the 12,111 hold buffers in the layout of r08. Each chain therefore runs
+  # through one clock net at a time, and a net is cut only where it straddles
+  # two chains (at its x position) or where its flip-flops lie farther apart
+  # than the reach, which trades a hop for a long link.
+  set members {}
+  foreach unit $units {
+    dict lappend members [dict get $unit group] $unit
+  }
+  set groups {}
+  foreach group_units [dict values $members] {
+    foreach cluster [scan_clusters $group_units $scan_chain_reach] {
+      lappend groups [scan_group $cluster]
+    }
+  }
+  set groups [lsort -real -index 1 [lmap group $groups {list $group [dict get $group x]}]]
+  set groups [lmap item $groups {lindex $item 0}]
+
+  set total 0
+  foreach group $groups {
+    incr total [llength [dict get $group flops]]
+  }
+  set strips {}
+  set strip {}
+  set size 0
+  foreach group $groups {
+    set pending {}
+    set group_units [lsort -real -index 1 [lmap unit [dict get $group units] {list $unit [dict get $unit x]}]]
+    foreach item $group_units {
+      set unit [lindex $item 0]
+      set target [expr {$total * ([llength $strips] + 1) / $count}]
+      if {$size >= $target && [llength $strips] < $count - 1} {
+        if {[llength $pending] > 0} {
+          lappend strip [scan_group $pending]
+        }
+        lappend strips $strip
+        set strip {}
+        set pending {}
+      }
+      lappend pending $unit
+      incr size [llength [dict get $unit flops]]
+    }
+    lappend strip [scan_group $pending]
+  }
+  lappend strips $strip
+  while {[llength $strips] < $count} {
+    lappend strips {}
+  }
+
+  # nets in bands up the strip and back down, each walked from the end of the last
+  foreach strip $strips port $ports {
     set halves [scan_balanced_split $strip 2]
-    set ordered [concat [scan_band_order [lindex $halves 0] 1] [scan_band_order [lindex $halves 1] 0]]
+    set ordered {}
+    set x [lindex $port 1]
+    set y 0.0
+    foreach group [concat [scan_band_order [lindex $halves 0] 1] [scan_band_order [lindex $halves 1] 0]] {
+      foreach unit [scan_group_order [dict get $group units] $x $y] {
+        lappend ordered $unit
+        set x [dict get $unit x]
+        set y [dict get $unit y]
+      }
+    }
     lappend ordered [dict get $end_units [lindex $port 0]]
     set flops {}
     foreach unit $ordered {
@@ -313,6 +627,8 @@ foreach {clock count} $scan_chain_clocks {
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain_report {}
 set wire_length 0.0
+set long_links 0
+set net_changes 0
 foreach index [lsort -integer [dict keys $chains]] {
   set flops [dict get $chains $index flops]
   if {[llength $flops] == 0} {
@@ -320,9 +636,15 @@ foreach index [lsort -integer [dict keys $chains]] {
   }
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   set previous_location {}
+  set previous_group {}
   set inversions 0
   foreach name $flops {
     set inst [$block findInst $name]
+    set group [scan_clock_net $inst]
+    if {$previous_group ne "" && $group ne $previous_group} {
+      incr net_changes
+    }
+    set previous_group $group
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
@@ -330,8 +652,12 @@ foreach index [lsort -integer [dict keys $chains]] {
     incr inversions
     set location [scan_location $si]
     if {$previous_location ne ""} {
-      set wire_length [expr {$wire_length + abs([lindex $location 0] - [lindex $previous_location 0])
-                                           + abs([lindex $location 1] - [lindex $previous_location 1])}]
+      set link [expr {abs([lindex $location 0] - [lindex $previous_location 0])
+                      + abs([lindex $location 1] - [lindex $previous_location 1])}]
+      set wire_length [expr {$wire_length + $link}]
+      if {$link > $scan_chain_reach} {
+        incr long_links
+      }
     }
     set previous_location $location
   }
@@ -385,5 +711,5 @@ foreach chain $chain_report {
   lassign $chain index clock length
   puts [format "scan chain %d on %s: %d flip-flops" $index $clock $length]
 }
-puts [format "scan stitch: %d synchronizer segments kept in order, %.0f um of chain wire, order in %s" \
-  [llength $segments] $wire_length $scan_chain_file]
+puts [format "scan stitch: %d synchronizer segments kept in order, %.0f um of chain wire, %d links over %g um, %d changes of clock net, order in %s" \
+  [llength $segments] $wire_length $long_links $scan_chain_reach $net_changes $scan_chain_file]
