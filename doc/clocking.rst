@@ -273,8 +273,18 @@ lane                                    1 a lane      a window in any of the lan
 bilateral, SAO and CC-SAO filter, below 3 a lane      the filter is active for the CTU
 the lane gate
 lane context                            1 a lane      CTU change-over or reset
-window registers                        1 a lane      window load
-row storage and column buffer entries   1 an entry    write of that entry
+window registers, SAO centre            1 a lane      window load
+window neighbour sets                   5 a lane      window load, and a filter of the CTU
+                                                      reads the set (below)
+window CC-SAO centre                    1 a lane      window load, and CC-SAO is active
+held columns, outer samples             2             a shift, and the plane filters
+                                                      bilaterally or the beat lies in the
+                                                      last two group rows
+read registers, outer samples           2             as the held columns' outer samples,
+                                                      for the beat being accepted
+groups of entries                       1 a group     write of any entry of the group
+row storage, rows above and column      1 an entry    write of that entry, below the
+buffer entries                                        group's gate
 input register                          1             a transfer
 parameter queue                         1             the queue is free
 line-buffer requests and read data      1 a register  its load
@@ -283,6 +293,27 @@ configuration registers                 1 a register  write or reset
 crossing, both sides                    1 a register  a new request, an answer
 ring node stages                        1 a stage     a flit in the stage
 ======================================= ============= ==================================
+
+The entries of the row storage, the rows above and the column buffer sit in
+groups of eight, each group under a gate of its own that runs only while one of
+its entries is written. The row storage and the column buffer also give each
+group its own copy of the write data, held at zero while the group is not
+written, so the data pins of the other groups stay still.
+
+The twelve neighbours of a lane window load in five sets: the four pairs that
+SAO and CC-SAO read for an edge class or direction ((0,-1) and (0,1), (-1,0)
+and (1,0), (-1,-1) and (1,1), (-1,1) and (1,-1)), and the four outer taps that
+only the bilateral filter reads. A pair loads when the lane filters
+bilaterally, or its SAO is of edge type with that class, or its CC-SAO is
+active with that direction. The outer taps load with the bilateral filter
+alone. The sets are decided with the lane's context, once a CTU, and a set
+that does not load has its inputs held at zero. A filter reads a neighbour
+only through its one-hot class or direction, so the stale contents of a set
+that did not load are never used. The held columns and read registers of the
+samples that only the outer taps read (the top half of luma group row r-1, the
+bottom half of r+1, the outer columns, chroma row r-2 and column C-2) stop in
+the same way for each plane, except in the last two group rows of a CTU,
+whose lower windows read some of them for SAO.
 
 A filter is disabled for a CTU when its enable in the parameter word is clear.
 A bilateral filter of strength 0 and an SAO filter of type off count as
