@@ -79,7 +79,8 @@
       "+test=configuration +seed=6",
       "+test=picture_edges +seed=7",
       "+test=column_59 +seed=8",
-      "+test=full_tables +seed=9"
+      "+test=full_tables +seed=9",
+      "+test=classes +seed=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,10 +53,15 @@ edges, so that the low bits of the line buffer and the column buffer reach
 the output.
 
 ``clk`` runs at 0.6667 ns and ``ring_clk`` at 10 ns, with a phase between them
-drawn from the seed. Both resets are held for twice their minimum length at
-power-up, and later resets are held for the minimum, 75 ``clk`` or
-5 ``ring_clk`` cycles. A run prints ``BENCH PASS`` or ``BENCH FAIL`` with the
-first failures. Pictures are given as CTU columns by luma rows.
+drawn from the seed. The two periods are not in a whole ratio, so that phase
+drifts by 5 ps a ``ring_clk`` cycle. The core_reset run is the exception. Its
+``ring_clk`` period is exactly 15 ``clk`` periods (10.005 ns), so that the
+phase stays fixed and its reset points compare cycle for cycle. Both resets
+are held for twice their minimum length at power-up, except in both_resets,
+which holds them for the minimum from the first cycle. Later resets are held
+for the minimum, 75 ``clk`` or 5 ``ring_clk`` cycles. A run prints
+``BENCH PASS`` or ``BENCH FAIL`` with the first failures. Pictures are given
+as CTU columns by luma rows.
 
 =============== ===== ==================================================================
 run             seed  stimulus and checks
@@ -76,17 +81,18 @@ stalls          2     random stalls on all three streams with one-cycle pulses a
 core_reset      3     core reset in mid-picture, a write during it refused, registers
                       read 0 after it, the old stream carrying on with a word without
                       the picture-start flag and no beat taken for 3,000 cycles (R12),
-                      the waiting picture needs tables and a commit, reset at 40 points
-                      of a register write crossing, a picture after, and a word after a
-                      picture-end word not started
+                      the waiting picture needs tables and a commit, 191 reset points
+                      around a register access from a random start state, a picture
+                      after, and a word after a picture-end word not started
 ring_reset      4     ring reset in mid-picture, flits during it and the request at the
                       first three edges after it ignored and not passed on (R10), the
-                      next refused (review R8), writes lost at
-                      six points between pictures, a write applied after a ring reset
-                      between pictures
-both_resets     5     36 points from a random start state (in a picture, after a table
-                      write, idle), both resets across one crossing, status 0 after,
-                      a picture from the reset state at every fifth point
+                      request at the fourth edge refused in the picture (review R8),
+                      24 reset points on a register write from a random start state, a
+                      write at the fourth edge applied after a ring reset between
+                      pictures
+both_resets     5     both resets at their minimum length at power-up, 144 points from
+                      a random start state, both resets across one crossing, status 0
+                      after, a picture from the reset state at every eighth point
 configuration   6     reset values, unmapped addresses and kinds, read-back of the
                       registers, busy spacing, pass-through for other nodes, responses,
                       reserved types and incomplete packets, the commit rule, refusals
@@ -104,10 +110,101 @@ full_tables     9     the tables loaded by packets on consecutive ring cycles, e
                       bits, random enables
 =============== ===== ==================================================================
 
-The reset points step through the crossing in ``clk`` cycles after the
-request's header, every 4 cycles over 160 cycles in core_reset and every 5
-cycles over 180 cycles in both_resets, which covers each ``ring_clk`` cycle of
-a transfer several times.
+Resets
+======
+
+Each reset point starts from a state drawn at random: a picture of 1 x 8
+in flight, a table write just answered, or idle between pictures. A ring
+request then crosses to the core, and the reset is placed at one cycle of
+that crossing. The request is a read of the status or strength register or a
+write of the strength in core_reset, a write of the strength in ring_reset,
+and a read of the status, a write of the strength or a commit in
+both_resets. Every reset at a point has its minimum length. The runs print
+how many points found beats of a picture still to come.
+
+In core_reset the core reset starts at each ``clk`` cycle from 50 cycles
+before the request's header to 140 after it, one cycle apart. At the phase
+of this run the core decides the request 33 cycles after the header, so the
+end of the reset passes that cycle as well as its start. The last starts come 20 cycles after
+the response, which leaves 120 cycles after the header. The run requires
+that the starts for which the core refused the request form one block of
+exactly 75 cycles, the length of the reset, and that the points reach past it
+on both sides. The start one cycle before that block puts the decision in the
+first cycle after the reset ends, and the scoreboard checks that request like
+every other, a write answered done being applied. A core that refused for
+one cycle more, or lost the request there, fails this check or the
+scoreboard. A request in a picture is a read, because the picture refuses
+writes anyway.
+
+In ring_reset the ring reset starts at each ``ring_clk`` cycle from the header
+to 11 cycles after it, twice, which reaches three cycles past the response.
+A write whose response is lost is settled by the read that follows, which
+must be answered.
+
+In both_resets both resets start together at each ``clk`` cycle from the
+header to 143 cycles after it. The ring reset is sampled on the next
+``ring_clk`` edge, so each ``ring_clk`` cycle of the crossing is met from 15
+different ``clk`` phases.
+
+The first access after the ring reset is covered by the flits sent during it.
+The request at the first three edges after the reset is ignored and the one at
+the fourth edge is answered, refused in a picture and applied between
+pictures. After a core reset no stream transfer can come in its first cycle,
+because a picture needs a commit. The words offered from that cycle on must
+wait, which core_reset checks with a word without the picture-start flag and
+with a picture queued during the reset.
+
+Class changes
+-------------
+
+The window unit stops the clocks of the neighbour registers that no filter of
+the CTU reads, so such a register can hold a sample of an older CTU or picture,
+which only the filters' edge class and direction selection keep out of the
+result. The bench run classes (seed 21, about 8 s) changes the filters from
+one CTU to the next in the five parts below, in the order picture start,
+early word, mixed, stalls and core reset. Each part is also a run of its own
+(``+test=classes_mixed`` and so on, with the seeds given), which sign-off does
+not list. Every output beat is checked against the model as in the other
+runs, and each part also checks that all 64 output beats of each group row of
+its finished pictures matched.
+
+The run classes_mixed (seed 21) walks six CTU classes: bilateral with SAO
+edge class 0, SAO edge class 1 alone, SAO band, CC-SAO alone, SAO edge class 3
+with CC-SAO, and bilateral alone. They fill the first CTU rows of two 3 x 136
+pictures in this order and the short second rows in the reverse order, so
+each CTU has a CTU of another class beside it and above or below it. The
+CC-SAO classifier is set per picture, so luma has edge classification off
+(direction 2) and chroma has it on in the first two pictures, and the other
+way round in the last two. The Cb and Cr edge classes are those of luma turned
+by one and by two. The samples are of the high-contrast style.
+
+The run classes_picture_start (seed 22) sends a 2 x 136 picture with SAO edge
+class 1 in every CTU and component. Then a 2 x 136 picture and a 1 x 8 picture
+start with a CTU of SAO edge class 2 and CC-SAO edge classification in
+direction 3, which loads the two diagonal pairs for the first time at a
+picture corner, where nothing above or to the left is available.
+
+The run classes_early_word (seed 23) sends two 1 x 136 pictures whose first
+CTU has SAO edge class 1 alone. The word of the short CTU below (SAO edge
+class 0 alone, then bilateral with SAO edge class 3 and CC-SAO) is offered from
+the start of the picture. The run checks that it is taken before the last two
+group rows of the first CTU (luma rows 124 to 127) and that these rows match.
+
+The run classes_core_reset (seed 24) applies three core resets of the minimum
+length in 2 x 136 pictures of mixed classes: one at a random beat, one up to
+three cycles after a beat of the last group row, and one up to nine cycles
+after the final beat of a CTU, while its lower windows leave. The registers and
+tables are written again after each reset. An SAO-only picture with all four
+edge classes and a bilateral picture follow and are checked whole. The check
+for an unknown ``out_data`` with ``out_valid`` high acts only in a four-state
+simulator.
+
+The run classes_stalls (seed 25) cycles nine classes through a 3 x 264 picture
+while ``out_ready`` drops for 1 to 8 cycles, at most three times a CTU,
+whenever the next input beat is in the last group row of a CTU or in the first
+16 beats of the next. Every output beat without a stall must meet the
+ten-cycle latency limit, and ``ctu_cycles`` must stay at 4,300 or below in spite
+of the stalls.
 
 Figures
 =======
@@ -304,9 +401,104 @@ port at the specified clocks, so no test can catch them:
   63 (``ilf_window_column``): its last load is still the beat of column 63,
   which is the value that the next CTU reads
 
-The other two change the end count of the luma line-buffer reader's running
-flag (``ilf_linebuf_reader``, lines 116 and 118). Applied by hand to the RTL
-as the report words them, both stop the stream at beat (1, 62) or lose the
-above row of column 63, and the bench catches them. The mutated netlists of
-the sign-off run differ from that reading in a way that its report does not
-show, so these two stay open as a possible gap in the bench.
+The other two act on the running flag of the luma line-buffer reader
+(``ilf_linebuf_reader``, lines 116 and 118) and leave its end count alone.
+Read as a change of the item condition or of the count of 63, as the report's
+wording suggests, both stop the stream and the bench catches them. The
+mutated netlist of r08 changes something else. Mutant 30 holds the flag's
+next value at 1 in the branch where no item leaves, and mutant 94 inverts the
+0 that the flag takes at the 64th item. So mutant 30 sets the flag again in
+the cycle after a line ends and in the first cycle after a core reset, and
+mutant 94 keeps it set after a line ends. Neither can change a port:
+
+- at the end of a line the reader has issued its 20 words and holds no data,
+  because 64 items of 40 bits take exactly 20 words of 128 bits, and no start
+  comes while a word is in flight (the next parameter word is taken only
+  after the final beat of the CTU, which waits for the fill). With the flag
+  set it makes no request and gives no item until the next start or reset,
+  which set the flag alike in both
+- after a core reset mutant 30 reads one line at the SRAM and words of the
+  last fill, which the reset leaves in place, and writes its 64 items to the
+  rows above. Reads change no SRAM, and the line is over within about 100
+  cycles of the reset, long before a picture can start. The rows above are read only by a CTU
+  without the first-row flag, after its own fill has written all 64 entries,
+  and the above-left corner is used only by a CTU without either flag, which
+  takes it from the fill of the CTU to its left. The reader's early done
+  changes nothing, because a CTU of the first row has its fill done at once
+  and any other CTU starts the reader, which clears it
+
+A copy of the RTL with both mutants applied as the netlist has them passed
+every run. Counters in that copy showed the line read after each core reset,
+the flag set after each line with no request, item or data left, and no
+entry of that line read by a CTU below the first row. No test can catch
+either mutant, so both stay as survivors that change no output.
+
+Resets and scan
+---------------
+
+The resets, scan and the four-state reset are covered as follows. The
+testbench results are on the RTL of commit 2c7ad6b with the reset points
+described under Resets, and the script results are those of r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - item
+     - run
+     - result
+   * - core reset alone in mid-traffic
+     - core_reset (mid-picture reset, and reset points with beats still to
+       come)
+     - pass
+   * - ring reset alone in mid-traffic
+     - ring_reset (mid-picture reset, and reset points with beats still to
+       come)
+     - pass
+   * - an access in the first cycle after the core reset ends
+     - core_reset (reset points, refused block of exactly 75 cycles)
+     - pass
+   * - an access in the first cycle after the ring reset ends
+     - ring_reset (request at the fourth edge, in a picture and between
+       pictures)
+     - pass
+   * - core reset alone at its minimum length, random start state, each
+       ``clk`` cycle of a crossing
+     - core_reset (191 points)
+     - pass
+   * - ring reset alone at its minimum length, random start state, each
+       ``ring_clk`` cycle of a crossing
+     - ring_reset (24 points)
+     - pass
+   * - both resets together at their minimum length, random start state,
+       each ``clk`` cycle of a crossing
+     - both_resets (144 points)
+     - pass
+   * - both resets together at their minimum length from a random power-up
+       state
+     - both_resets, power-on reset, run from random register values
+     - pass on the RTL from three random starts and from all ones, not yet
+       run on the netlists
+   * - scan shift through every chain
+     - scan shift simulation (``scan-sim``) on the final netlist
+     - pass, all eight chains, no wrong bit (r08)
+   * - four-state reset
+     - four-state check (``check-reset-x``) on the RTL and the synthesized
+       netlist
+     - pass (r08)
+
+These are not covered:
+
+- a reset point at each phase between the two clocks. The core_reset run
+  holds one phase, drawn from its seed, and the other runs drift through
+  phases without meeting each at each point. A sweep of phases would take
+  several times the testbench's time budget.
+- a stream transfer in the first cycle after a core reset, because no word or
+  beat can be taken before a commit, so the testbench only checks that the
+  words offered then wait.
+- scan shift in the testbench, because ``scan_out`` is tied low in the RTL and
+  the chains exist only after placement. The scan shift simulation covers it
+  on the final netlist.
+- both resets at their minimum length from a random power-up state on the
+  netlists, until sign-off's gate-level check runs this testbench, which
+  starts each run from random register values.

@@ -16,7 +16,6 @@ module ilf_tb;
   localparam int WINDOW_LIMIT = 12;
   localparam int STALL_RECENT = 20;
   localparam realtime EVENT_DELAY = 0.001;
-  localparam realtime RING_HALF = 5.0;
 
   // ports
   logic clk = 1'b0;
@@ -104,6 +103,9 @@ module ilf_tb;
   realtime clk_high = 0.0;
   realtime clk_low = 0.0;
   realtime ring_phase = 0.0;
+  realtime ring_high_ns = 5.0;
+  realtime ring_low_ns = 5.0;
+  realtime ring_period_ns = 10.0;
 
   initial begin
     longint period_ps;
@@ -117,15 +119,27 @@ module ilf_tb;
     end
   end
 
+  // The core_reset run sets ring_clk to exactly 15 clk periods, so that the
+  // two clocks keep one phase and its reset points compare cycle for cycle.
   initial begin
     int ring_seed;
+    string name;
+    real clock_ns;
+    longint ring_ps;
     if (!$value$plusargs("seed=%d", ring_seed)) ring_seed = 1;
+    if ($value$plusargs("test=%s", name) && name == "core_reset") begin
+      if (!$value$plusargs("period_ns=%f", clock_ns)) clock_ns = 0.6667;
+      ring_ps = 15 * longint'(clock_ns * 1000.0 + 0.5);
+      ring_high_ns = real'(ring_ps / 2) / 1000.0;
+      ring_low_ns = real'(ring_ps - ring_ps / 2) / 1000.0;
+      ring_period_ns = ring_high_ns + ring_low_ns;
+    end
     ring_phase = real'(1 + hash4(ring_seed, 11, 0, 0) % 9000) / 1000.0;
     #(ring_phase);
     forever begin
       ring_clk = 1'b1;
-      #(RING_HALF) ring_clk = 1'b0;
-      #(RING_HALF);
+      #(ring_high_ns) ring_clk = 1'b0;
+      #(ring_low_ns);
     end
   end
 
@@ -230,6 +244,7 @@ module ilf_tb;
   longint last_stall_edge = -1000;
 
   // core reset state
+  realtime core_reset_fall = 0.0;
   bit core_in_reset = 1'b1;
   bit first_reset = 1'b1;
   int core_reset_length = 0;
@@ -258,6 +273,13 @@ module ilf_tb;
   int ctu_cycles_max = 0;
   longint last_first_beat_cycle = -1;
   position_t last_first_position = '{default: 0};
+
+  // matching output beats by picture, CTU and group row
+  int rows_checked[int];
+
+  function automatic int checked_row_key(int picture, int ctu_row, int ctu_col, int row);
+    return ((picture * 64 + ctu_row) * 64 + ctu_col) * 64 + row;
+  endfunction
 
   // ring records
   typedef enum int {
@@ -386,8 +408,10 @@ module ilf_tb;
       fail($sformatf("picture %0d CTU (%0d, %0d) h %0d group (%0d, %0d): expected %h, got %h",
                      source.picture, source.ctu_row, source.ctu_col, source.h, row, col, expected,
                      item.data[59:0]));
-    else
+    else begin
       outputs_checked++;
+      rows_checked[checked_row_key(source.picture, source.ctu_row, source.ctu_col, row)]++;
+    end
     model.output_taken();
   endfunction
 
@@ -679,7 +703,7 @@ module ilf_tb;
     // next drive
     in_on = in_stalls ? stream_on(STREAM_IN) : 1'b1;
     par_on = par_stalls ? stream_on(STREAM_PAR) : 1'b1;
-    out_on = out_stalls ? stream_on(STREAM_OUT) : out_pulses ? pulse_on() : 1'b1;
+    out_on = out_stalls ? stream_on(STREAM_OUT) : out_pulses ? pulse_on() : late_stall_on();
     in_valid = 1'b0;
     if (in_on && beat_fifo.size() > 0 && (beat_limit < 0 || beats_accepted < beat_limit)) begin
       in_valid = 1'b1;
@@ -810,7 +834,7 @@ module ilf_tb;
         if (id >= 0) begin
           if (flit.part == 0) begin
             requests[id].header_edge = arriving;
-            requests[id].t_header = $realtime + RING_HALF;
+            requests[id].t_header = $realtime + ring_low_ns;
             requests[id].ignored = ignored;
             if (ignored) begin
               requests[id].resolved = 1'b1;
@@ -1135,6 +1159,11 @@ module ilf_tb;
     end
   endtask
 
+  // rising clk edges up to a time
+  function automatic longint clk_edges_by(realtime at);
+    return longint'($floor((at - clk_low) / (clk_low + clk_high))) + 1;
+  endfunction
+
   // resets
   task automatic safe_instant();
     // falling clk edge at least 50 ps from a ring_clk edge
@@ -1142,8 +1171,8 @@ module ilf_tb;
     forever begin
       @(negedge clk);
       since = $realtime - ring_phase;
-      since = since - 10.0 * real'(longint'(since / 10.0 - 0.5));
-      if (since > 0.05 && since < 9.95) return;
+      since = since - ring_period_ns * real'(longint'(since / ring_period_ns - 0.5));
+      if (since > 0.05 && since < ring_period_ns - 0.05) return;
     end
   endtask
 
@@ -1151,6 +1180,7 @@ module ilf_tb;
     int ended = core_resets_ended;
     safe_instant();
     rst_n = 1'b0;
+    core_reset_fall = $realtime;
     core_reset_length = length;
     while (core_resets_ended == ended) @(negedge clk);
   endtask
@@ -1168,6 +1198,7 @@ module ilf_tb;
     int ring_ended = ring_resets_ended;
     safe_instant();
     rst_n = 1'b0;
+    core_reset_fall = $realtime;
     ring_rst_n = 1'b0;
     core_reset_length = CORE_RESET_CYCLES;
     ring_reset_length = RING_RESET_CYCLES;
@@ -1176,6 +1207,7 @@ module ilf_tb;
 
   // runs
   `include "ilf_tb_runs.svh"
+  `include "ilf_tb_runs_classes.svh"
 
   longint watchdog_cycles = 0;
 
@@ -1188,9 +1220,10 @@ module ilf_tb;
     model_in_reset = 1'b1;
     watchdog_cycles = 600000;
 
-    // power-on reset of both domains
-    core_reset_length = 2 * CORE_RESET_CYCLES;
-    ring_reset_length = 2 * RING_RESET_CYCLES;
+    // Power-on reset of both domains, at the minimum length in the both_resets
+    // run. That run starts from the random register state of a gate-level run.
+    core_reset_length = test_name == "both_resets" ? CORE_RESET_CYCLES : 2 * CORE_RESET_CYCLES;
+    ring_reset_length = test_name == "both_resets" ? RING_RESET_CYCLES : 2 * RING_RESET_CYCLES;
     while (core_resets_ended == 0 || ring_resets_ended == 0) @(negedge clk);
 
     case (test_name)
@@ -1205,6 +1238,18 @@ module ilf_tb;
       "picture_edges": run_picture_edges();
       "column_59": run_column_59();
       "full_tables": run_full_tables();
+      "classes_mixed": run_classes_mixed();
+      "classes_picture_start": run_classes_picture_start();
+      "classes_early_word": run_classes_early_word();
+      "classes_core_reset": run_classes_core_reset();
+      "classes_stalls": run_classes_stalls();
+      "classes": begin
+        run_classes_picture_start();
+        run_classes_early_word();
+        run_classes_mixed();
+        run_classes_stalls();
+        run_classes_core_reset();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

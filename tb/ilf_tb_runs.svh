@@ -60,6 +60,101 @@ task automatic minimal_tables();
   wait_ring_idle();
 endtask
 
+// state before a reset point: a picture in flight, a table write just made,
+// or idle between pictures
+int reset_states[3] = '{default: 0};
+
+function automatic void note_reset_state(int state);
+  reset_states[state == 0 && beat_fifo.size() == 0 ? 2 : state]++;
+endfunction
+
+function automatic void print_reset_states(string name);
+  $display("%s points: %0d with beats of a picture still to come, %0d after a table write, %0d idle or draining", name,
+           reset_states[0], reset_states[1], reset_states[2]);
+  reset_states = '{default: 0};
+endfunction
+
+task automatic random_start_state(output int state);
+  wait_traffic_done();
+  state = random_below(STREAM_TEST, 3);
+  if (state == 0) begin
+    minimal_tables();
+    commit();
+    send_picture(new_picture(1, 8), ENABLE_RANDOM);
+    wait_beats(random_range(STREAM_TEST, 10, 250));
+  end else if (state == 1) begin
+    send_table_entry(random_below(STREAM_TEST, 3), 0, next_random(STREAM_TEST));
+  end
+  wait_ring_idle();
+endtask
+
+// The core reset starts at each clk cycle from 50 before the header of a
+// register access to 140 after it, so that both its start and its end pass
+// the cycle in which the core decides. The core must refuse the access for
+// exactly the reset starts that put that cycle inside the reset.
+task automatic core_reset_points();
+  bit refused_at[int];
+  realtime header_time;
+  int state;
+  int kind;
+  int id;
+  int offset;
+  int low = 1 << 30;
+  int high = -(1 << 30);
+  int refused = 0;
+  bit refused_now;
+
+  for (int point = -50; point <= 140; point++) begin
+    random_start_state(state);
+
+    // header at a known ring edge, clear of the busy window of the last request
+    @(negedge ring_clk);
+    header_time = $realtime + 4.0 * ring_period_ns + ring_low_ns;
+    #1;
+    ring_gap(3);
+    kind = state == 0 ? 1 + random_below(STREAM_TEST, 2) : random_below(STREAM_TEST, 3);
+    id = ring_send(kind == 0, kind == 2 ? ADDR_STATUS : ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
+    while ($realtime < header_time + real'(point) * period_ns) @(negedge clk);
+    note_reset_state(state);
+    core_reset();
+    wait_request(id);
+    if (requests[id].t_header < header_time - 0.0005 || requests[id].t_header > header_time + 0.0005)
+      fail($sformatf("request %0d header at %0.3f ns, planned for %0.3f ns", id, requests[id].t_header, header_time));
+
+    // outcome by reset start, in clk cycles after the header
+    offset = int'(clk_edges_by(core_reset_fall) - clk_edges_by(header_time));
+    refused_now = requests[id].status == STATUS_REFUSED;
+    if (requests[id].status != STATUS_DONE && !refused_now)
+      fail($sformatf("request %0d answered %0d at reset point %0d", id, requests[id].status, offset));
+    else if (refused_at.exists(offset) && refused_at[offset] != refused_now)
+      fail($sformatf("requests with the reset starting %0d cycles after the header answered both ways", offset));
+    refused_at[offset] = refused_now;
+    wait_ring_idle();
+    expect_read(ADDR_STRENGTH, STATUS_DONE);
+  end
+
+  foreach (refused_at[k])
+    if (refused_at[k]) begin
+      if (k < low) low = k;
+      if (k > high) high = k;
+      refused++;
+    end
+  if (refused == 0) begin
+    fail("no request refused at any core reset point");
+    return;
+  end
+  for (int k = low; k <= high; k++)
+    if (refused_at.exists(k) && !refused_at[k])
+      fail($sformatf("request done with the reset starting %0d cycles after its header, inside the refused points", k));
+  if (high - low + 1 != CORE_RESET_CYCLES)
+    fail($sformatf("requests refused for reset starts over %0d cycles, the reset lasts %0d", high - low + 1,
+                   CORE_RESET_CYCLES));
+  if (!refused_at.exists(low - 1) || !refused_at.exists(high + 1))
+    fail("reset points do not reach past the refused ones");
+  $display("requests refused for core reset starts from %0d to %0d cycles after the header", low, high);
+  print_reset_states("core reset");
+endtask
+
 task automatic run_core_reset();
   config_t settings = random_config(2, 2, 4);
   int taken;
@@ -127,14 +222,7 @@ task automatic run_core_reset();
   commit();
   wait_traffic_done();
 
-  // reset at every phase of a register write crossing
-  for (int point = 0; point < 40; point++) begin
-    id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
-    wait_after_header(id, point * 4);
-    core_reset();
-    wait_ring_idle();
-    expect_read(ADDR_STRENGTH, STATUS_DONE, 0);
-  end
+  core_reset_points();
 
   // The core runs again after a reset. A word without a picture start that
   // follows the picture-end word waits, during the picture and after it.
@@ -188,6 +276,7 @@ task automatic run_ring_reset();
   config_t settings = random_config(2, 2, 2);
   int id;
   int live;
+  int state;
 
   write_config(settings, 2);
   commit();
@@ -206,16 +295,19 @@ task automatic run_ring_reset();
   wait_traffic_done();
   expect_read(ADDR_STRENGTH, STATUS_DONE, settings.strength);
 
-  // write lost between pictures
-  for (int point = 0; point < 6; point++) begin
-    wait_ring_idle();
+  // ring reset at each ring cycle of a register write, from a random state
+  for (int point = 0; point < 24; point++) begin
+    random_start_state(state);
     id = ring_send(1'b1, ADDR_STRENGTH, random_range(STREAM_TEST, 1, 4095));
     while (requests[id].header_edge < 0) @(negedge clk);
-    wait_ring_cycles(point);
+    wait_ring_cycles(point % 12);
+    note_reset_state(state);
     ring_reset();
     wait_ring_idle();
     expect_read(ADDR_STRENGTH, STATUS_DONE);
   end
+  wait_traffic_done();
+  print_reset_states("ring reset");
 
   // ring reset between pictures
   ring_reset_with_flits(random_range(STREAM_TEST, 1, 4095), random_range(STREAM_TEST, 1, 4095), live);
@@ -241,35 +333,28 @@ task automatic run_both_resets();
   send_picture(new_picture(1, 16), ENABLE_ALL, 2);
   wait_traffic_done();
 
-  for (int point = 0; point < 36; point++) begin
-    // random start state
-    state = random_below(STREAM_TEST, 3);
-    if (state == 0) begin
-      minimal_tables();
-      commit();
-      send_picture(new_picture(1, 24), ENABLE_RANDOM);
-      wait_beats(random_range(STREAM_TEST, 10, 1500));
-    end else if (state == 1) begin
-      send_table_entry(random_below(STREAM_TEST, 3), 0, next_random(STREAM_TEST));
-    end
+  for (int point = 0; point < 144; point++) begin
+    random_start_state(state);
 
-    // both resets across one crossing
+    // both resets at each clk cycle of one crossing
     request_kind = random_below(STREAM_TEST, 3);
     id = ring_send(request_kind != 0, request_kind == 2 ? ADDR_CONTROL : request_kind == 1 ? ADDR_STRENGTH : ADDR_STATUS,
                    request_kind == 2 ? 1 : random_range(STREAM_TEST, 1, 4095));
-    wait_after_header(id, point * 5);
+    wait_after_header(id, point);
+    note_reset_state(state);
     both_resets();
     wait_ring_idle();
     expect_read(ADDR_STATUS, STATUS_DONE, 0);
 
     // picture from the reset state
-    if (point % 5 == 4) begin
+    if (point % 8 == 7) begin
       minimal_tables();
       commit();
       send_picture(new_picture(1, 8), ENABLE_RANDOM);
       wait_traffic_done();
     end
   end
+  print_reset_states("both resets");
 endtask
 
 // write around the start of a picture
