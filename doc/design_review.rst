@@ -12,6 +12,12 @@ design already had the picture-end flag (R9) and the busy status (R10), and
 its window credits held the latency after a stall (R11). R12 changed the RTL.
 Each case has a directed test in the bench.
 
+The change of the window unit for the SAO-only power share (run r10) was
+reviewed before its RTL, against the requirements and the specification
+alone, and gave R13 to R21. R13 was a fault of the change's description, R14
+a gap in the bench, and the others are rules that the RTL now follows. The
+directed tests are parts of the bench run ``test=classes``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -81,3 +87,48 @@ Each case has a directed test in the bench.
      - high
      - Outside a picture the core takes only a picture-start word, and only after a commit. Any other word waits and the stream stops. The parser and the deblocking stage are reset with the block and restart at a picture start.
      - ``test=core_reset``: after a reset in mid-picture the old stream carries on, and no beat is taken until a second reset
+   * - R13
+     - The description listed the held luma bits to stop by view position. Read that way, row 1 position 3 bits 0-9 and 20-29 are the window's own centre samples of lanes 0 and 2, so an SAO-only CTU would filter stale centres.
+     - high
+     - The stopped bits are given by held position, position 3 holding the next window's left group and position 4 its centre, in a table of the region's RTL. Every stopped bit is one that only an outer tap reads in the centre window.
+     - ``test=classes``, every part bit-exact, and every other run with SAO-only CTUs (``test=sao_only``)
+   * - R14
+     - No run changed the filter class between CTUs, so a stale neighbour set would never be read by a filter that needs it.
+     - high
+     - Directed runs with a different class in each neighbouring CTU, at picture starts, with an early parameter word, with stalls and with resets.
+     - ``test=classes``
+   * - R15
+     - In a 128 x 136 picture the short CTU's word may be taken while the CTU above is in rows 62 and 63. A rule for the last two rows that read the new CTU's height would stop those rows' outer samples, and a lower window would read a stale (-1,0) neighbour.
+     - medium
+     - The rule reads the row and height of the beat in the input register, which travel with the beat.
+     - ``test=classes_early_word``, group rows 62 and 63 of the first CTU checked whole
+   * - R16
+     - The left columns from the column buffer are loaded in rows 0 and 1 of a CTU, before its context. If they stopped with an SAO-only CTU, the bilateral CTU to its right would read stale (0,-2) taps.
+     - medium
+     - The column buffer's read and left registers are not under the new gates.
+     - ``test=classes_mixed``, columns 0 and 1 of each CTU after one of another class
+   * - R17
+     - Availability kept as shared flags would be stopped with one pair and wrong for another, for example above-left at the first CTU of a picture after a picture of another class.
+     - medium
+     - Availability is one bit a neighbour, loaded with its set, and held at zero with its sample when the set does not load.
+     - ``test=classes_picture_start``
+   * - R18
+     - A unit that took a group's copy of the write data, such as the line-buffer writer, would write zeros for the next CTU row.
+     - medium
+     - Only the entries' data pins take the group copies. The line-buffer writer, the column buffer's held chroma and the window take the input register's data.
+     - ``test=classes_mixed``, two CTU rows a picture
+   * - R19
+     - A group gate's enable decoded from the input handshake would leave little of the cycle, and the entries behind two gates launch later into the read multiplexers.
+     - low
+     - The group and entry enables come from the input register's valid, row and column. Setup, hold and the scan shift are checked on the routed layout.
+     - sign-off slack in every mode, and the scan shift through every chain
+   * - R20
+     - Pair enables without a reset leave the neighbour sets unknown after a core reset, which a four-state simulation would carry to the output.
+     - low
+     - The pair enables reset to 0 with the lane's context, and a set that never loaded is masked by the class selection.
+     - ``test=classes_core_reset`` in the four-state simulator, and the four-state reset check
+   * - R21
+     - SAO band offset, or CC-SAO with edge classification off, could read a stopped pair if edge use were taken from the loaded sets.
+     - low
+     - SAO takes band or edge from its context's type, and CC-SAO keeps its direction's pair loaded whenever it is active, edge classification on or off.
+     - ``test=classes_mixed``, with CC-SAO edge classification off in one plane of each picture
