@@ -96,8 +96,11 @@ picture: $(BUILD)/6_final.def
 	LAYOUT_WIDTH=300 $(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png $(LAYOUT_LEFS)
 
 # the whole sign-off from a clean checkout, then the project's own checks on the result
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release holds the release bars)
+SIGNOFF_FLAGS ?=
+
 signoff: final gds views
-	signoff run signoff/ilf.toml --out build/signoff/ilf
+	signoff run signoff/ilf.toml $(SIGNOFF_FLAGS) --out build/signoff/ilf
 	$(MAKE) equiv scan-sim check-floorplan check-views check-reset-x check-slvt check-gated
 	$(MAKE) -j 3 check-power-runs
 	$(MAKE) check-power-ratio power-breakdown
