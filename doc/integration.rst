@@ -2,93 +2,399 @@
 Integration
 ===========
 
-``ilf`` is one flat hard macro with its sixteen SRAMs inside. It sits between
-the deblocking filter and the adaptive loop filter, takes its parameter words
-from the parser and its configuration from the ring. The three wide interfaces
-are on the west edge, the ring and scan ports on the south edge, and the
-supply is fed from bumps above the block. The ports, streams, ring packets and
-registers are specified in Interface, and the function in the specification.
+``ilf`` is the in-loop offset stage of the decoder. It sits between the
+deblocking filter and the adaptive loop filter and adds a bilateral, an SAO
+and a CC-SAO offset to every deblocked 10-bit 4:2:0 sample. It is one flat
+ASAP7 hard macro of 163.35 x 326.70 um with its sixteen SRAMs inside, ten
+256x128 line-buffer SRAMs and six 256x32 offset SRAMs. The core runs on
+``clk`` at 1.5 GHz and takes its configuration over a 100 MHz ring on
+``ring_clk``. The three wide interfaces are on the west edge, the ring and
+scan ports on the south edge, and the supply is fed from bumps above the
+block. The final layout of r08 has 100,149 placed cells.
+
+The ports, streams, ring packets and registers are specified in Interface and
+the function in the specification.
 
 Hand-off views
 ==============
 
-================ ================================== ================ ===============
-view             file                               made by          state
-================ ================================== ================ ===============
-layout           ``build/ilf/6_final.gds``          ``make gds``     r08, passes DRC
-abstract         ``build/ilf/views/ilf.lef``        ``make views``   r08
-timing, SS       ``build/ilf/views/ilf_ss.lib``     ``make views``   r08
-timing, FF       ``build/ilf/views/ilf_ff.lib``     ``make views``   r08
-netlist          ``build/ilf/views/ilf.v``          ``make views``   r08
-parasitics       ``build/ilf/views/ilf.spef``       ``make views``   r08
-constraints      ``build/ilf/views/ilf.sdc``        ``make views``   r08
-pin order        ``constraints/pin_order.txt``      in the checkout  written
-================ ================================== ================ ===============
+``make views`` writes the views from the final layout into
+``build/ilf/views``, and ``make check-views`` opens each one as the chip's
+flow would and fails if any of the checks in the last column fails.
 
-The Liberty views are timing models of the routed block with its extracted
-parasitics, one for each corner. They are written without a driving cell on
-the ports, and the chip's drivers time the input arcs. Arcs through an SRAM
-rest on the SRAMs' typical-only view and are estimates. The netlist has
-no fill, tap or decap cells. The abstract blocks all layers that the block
-uses, and no chip wiring crosses it.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 14 14 30 31
 
-The constraints by mode are ``constraints/ilf_func.sdc`` and
-``constraints/ilf_shift.sdc``, which both source ``constraints/ilf.sdc``. That
-file takes the mean clock arrival from the sign-off command's SDC procedures,
-so it needs the sign-off installation to be read. The SDC written with the
-views has the reference registers resolved.
+   * - view
+     - file
+     - corner
+     - content
+     - checked on opening
+   * - layout
+     - ``ilf.gds``
+     - none
+     - final layout with the standard-cell layouts merged, SRAM cells empty
+     - top cell ``ilf`` of the abstract's size, and no empty cell but the two
+       SRAMs
+   * - abstract
+     - ``ilf.lef``
+     - none
+     - outline, signal pins, VDD and VSS on the M8 and M9 straps,
+       obstructions on M1 to M7
+     - every port on its edge in the frozen order with the netlist's
+       direction, supply pins on M8 and M9 only and equal to the layout's
+       straps, M1 to M7 closed except within 0.2 um of a pin, and no
+       obstruction over a pin
+   * - timing
+     - ``ilf_ss.lib``
+     - SS, 0.63 V, 100 C
+     - timing model of the routed block with its extracted parasitics
+     - corner, every port, both clocks as clock pins, setup and hold at the
+       inputs, clock-to-output at the outputs, arcs against the block's own
+       timing
+   * - timing
+     - ``ilf_ff.lib``
+     - FF, 0.77 V, 0 C
+     - as the SS model
+     - as the SS model, and every clock-to-output below 90% of the SS one
+   * - netlist
+     - ``ilf.v``
+     - none
+     - routed netlist without fill, tap or decap cells
+     - module ``ilf`` with exactly the ports of the pin order
+   * - parasitics
+     - ``ilf.spef``
+     - one extraction, used at both corners
+     - extracted parasitics of the routed netlist
+     - design name and every port
+   * - constraints
+     - ``ilf.sdc``
+     - SS and FF
+     - the constraints that the layout was closed with
+     - SDC commands only, no file of the sign-off installation or the flow,
+       read without error with the netlist and the kit's SS and FF Liberty
+   * - pin order
+     - ``ilf_pins.txt``
+     - none
+     - the pins as placed, in the format of ``constraints/pin_order.txt``
+     - equal to ``constraints/pin_order.txt``
+
+The GDS of r08 passes the sign-off DRC. The two SRAM cells,
+``fakeram_256x128`` and ``fakeram7_256x32``, are empty in the GDS because the
+kit has no layout for them. The chip's GDS merge must supply the memories'
+layouts under these names.
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because with both corners loaded the fast model takes the
+slow clock-to-output delays. The models are timed with the flow's constraints,
+in which ``scan_en`` and ``scan_in`` are free, so the scan ports carry the
+arcs of both the shift and the functional paths. The driving cell is left out
+while a model is written, because a driving cell on a clock port would enter
+every arc. ``rst_n`` and ``ring_rst_n`` have setup checks only, since both
+enter synchronizers. The 23 unread bits of ``par_data`` (bits 0 to 2 below
+the QP band and the reserved bits 44 to 63) have no arcs.
+
+The setup and hold checks of a model already hold the block's derates of 0.95
+and 1.05, and no clock uncertainty. The clock-to-output arcs are nominal and
+take the chip's derates. A chip that applies ``set_timing_derate
+-cell_check`` to the model therefore derates its checks twice. The bounds on
+the clock crossings inside the block are path exceptions and are not in the
+models. The arc comparison times eight ports (``in_data[5]``, ``par_valid``,
+``out_ready``, ``ring_in_data[3]``, ``scan_in[7]``, ``out_data[9]``,
+``in_ready`` and ``ring_out_valid``) in the model and in the flat block, and
+fails on a difference above 5 ps.
+
+``ilf.sdc`` is written by the timer after the final stage. The mean clock
+arrivals that the source constraints take from the sign-off command's SDC
+procedures are resolved to a register's clock pin, and
+``set_driving_cell`` names no library, so the file reads with the netlist and
+the kit's Liberty alone. Its scan ports are in the flow's mode, with
+``scan_en`` free and hold budgets only on ``scan_in`` and ``scan_out``. The
+modes that sign-off times are ``constraints/ilf_func.sdc`` and
+``constraints/ilf_shift.sdc``, which source ``constraints/ilf.sdc`` and need
+the sign-off command's SDC procedures.
+
+Ports
+=====
+
+Each port is timed against the clock of the register that it reaches or
+leaves, with the external delay of the table. The time left inside the block
+is the period less the external delay and the 20 ps setup uncertainty. Delays
+are counted from the mean arrival of the block's own clock at its registers,
+so the block's clock insertion delay does not count against them. The minimum
+delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 12 12 13 13
+
+   * - ports
+     - dir
+     - clock
+     - mode
+     - external delay
+     - inside
+   * - ``in_valid``, ``in_data``
+     - in
+     - ``clk``
+     - func
+     - 267 ps
+     - 379.67 ps
+   * - ``in_ready``
+     - out
+     - ``clk``
+     - func
+     - 267 ps
+     - 379.67 ps
+   * - ``par_valid``, ``par_data``
+     - in
+     - ``clk``
+     - func
+     - 367 ps
+     - 279.67 ps
+   * - ``par_ready``
+     - out
+     - ``clk``
+     - func
+     - 367 ps
+     - 279.67 ps
+   * - ``out_valid``, ``out_data``
+     - out
+     - ``clk``
+     - func
+     - 300 ps
+     - 346.67 ps
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - func
+     - 300 ps
+     - 346.67 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - func, shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - func, shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``scan_in[0:6]``
+     - in
+     - ``clk``
+     - shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``scan_in[7]``
+     - in
+     - ``ring_clk``
+     - shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``scan_out[0:6]``
+     - out
+     - ``clk``
+     - shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``scan_out[7]``
+     - out
+     - ``ring_clk``
+     - shift
+     - 4,000 ps
+     - 5,980 ps
+   * - ``scan_out[0:6]``
+     - out
+     - ``clk``
+     - func
+     - 300 ps
+     - 346.67 ps
+   * - ``scan_out[7]``
+     - out
+     - ``ring_clk``
+     - func
+     - 300 ps
+     - 9,680 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - all
+     - asynchronous
+     - 666.67 ps to the synchronizers
+   * - ``scan_en``
+     - in
+     - none
+     - all
+     - static, 0 in func, 1 in shift
+     -
+   * - ``clk``, ``ring_clk``
+     - in
+     - own
+     - all
+     - see Clocks
+     -
+
+The wide interfaces keep their functional delays in shift, where the 10 ns
+clock leaves them ample time. In functional mode ``scan_in`` must be held low.
+``scan_out`` shows the last flip-flop of its chain, which nothing outside
+needs to sample, and it has the 300 ps budget only so that every output is
+constrained. The block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving each
+input, 5 fF on each stream output and 10 fF on each ring and scan output.
+
+``in_ready``, ``par_ready``, ``out_valid`` and ``out_data`` come straight from
+flip-flops, and every input of a wide interface lands in a register at the
+west edge. The exception is ``out_ready``, which drives the load enables of
+the output register and FIFO without a register, because a registered ready
+would repeat or drop a beat. The loop filter must drive it within its 300 ps.
+``in_valid`` and ``out_ready`` also reach clock-gate enables, and a gate sees
+the clock earlier than its registers, so these two have somewhat less than the
+table's time inside. In r08 the worst setup
+slack was +21.5 ps at SS and the worst hold slack +3.9 ps at FF and +24.5 ps
+at SS.
+
+Pins and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 14 60
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - order
+   * - west
+     - 192
+     - M4
+     - 1.632 um
+     - north to south: ``in_valid``, ``in_ready``, ``in_data[0:59]``,
+       ``clk``, ``rst_n``, ``par_valid``, ``par_ready``, ``par_data[0:63]``,
+       ``out_valid``, ``out_ready``, ``out_data[0:59]``
+   * - south
+     - 53
+     - M5
+     - 0.768 um
+     - west to east: ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0:15]``, ``ring_out_valid``, ``ring_out_data[0:15]``,
+       ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+
+The west pins form a group of 311.7 um centred on the core height. The south
+pins start at the core's west edge and take 40.7 um. The north and east edges
+have no signal pins. The exact order is ``constraints/pin_order.txt``, and the
+pitch and layers follow from Floorplan, Pins.
 
 RTL freeze
-==========
+----------
 
-The RTL is frozen at commit 818f330. The pin order of
-``constraints/pin_order.txt`` is part of the hand-off and does not change
-after the freeze. The outline follows from the area synthesized at that
-commit: 13,592 um2 of standard cells (79,827 cells), 16,140 um2 once the
-flip-flops are scan ones, and 16,152 um2 of SRAM, at 63% utilization and 2:1,
-which gives a core of 51,268 um2 and a die of 163.35 x 326.70 um. A later RTL
-change needs a reason from a report, a review or a failing test. Commit
-30186cf is one: outside a picture the core takes only a picture-start word
-(design review R12). It changed no pin and no outline.
+The RTL is frozen at commit 818f330, and with it the pin order and the
+outline. The outline follows from the area synthesized at that commit:
+13,592 um2 of standard cells (79,827 cells), 16,140 um2 once the flip-flops
+are scan ones, and 16,152 um2 of SRAM, at 63% utilization and 2:1. This gives
+a core of 51,268 um2 and a die of 163.35 x 326.70 um. A later RTL change needs
+a reason from a report, a review or a failing test. Two have been made, and
+neither changed a pin or the outline:
 
-Pins and edges
-==============
+- Commit 30186cf takes no word without the picture-start flag outside a
+  picture (design review R12).
+- Commit a6ab52b gates the window unit by group of entries and by the filters
+  of each CTU, against the SAO-only power share that r08 missed (design
+  review R13 to R21).
 
-The west edge carries 192 pins on M4 and the south edge 53 pins on M5, in the
-order of ``constraints/pin_order.txt``. The north and east edges have no
-signal pins. Floorplan gives the order, pitch and layers. The pin order is
-frozen with the RTL, and the block is only handed off with the pin order
-unchanged since then. The outline, 163.35 x 326.70 um, was fixed at the RTL
-freeze and has not changed since.
+Streams
+-------
 
-The supply pins are the M9 straps, which run the full core height with a VDD
-and a VSS strap alternating every 5 um.
-
-The external delays of the ports are in the port budget table of Clocking.
-The deblocking stage, the parser, the loop filter and the ring must meet them
-at the block's pins, counted from the mean arrival of the block's own clock at
-its registers. ``out_ready`` reaches load enables inside the block without a
-register, and the loop filter must drive it within its 300 ps.
+A transfer takes place on a rising ``clk`` edge at which valid and ready are
+both high. With input always valid and output always ready the block takes one
+beat a cycle, except in the last group row of each CTU, where it takes one
+every third cycle. The specification allows at most 4,300 cycles between the
+first beats of two full CTUs and 10 cycles of latency, and the testbench
+measured 4,227 and 10 in r08. Back-pressure on ``out_ready`` stops the input
+through the output FIFO's credits, and no beat is lost or repeated.
 
 Clocks
 ======
 
-``clk`` (1.5 GHz) enters on the west edge between the ``in_`` and ``par_``
-groups, and ``ring_clk`` (100 MHz) on the south edge. The two are asynchronous,
-and no phase relation is assumed. In scan shift both run at 10 ns. Both clocks
-must run while either reset is asserted. The block's clock tree starts at
-each clock pin, and its insertion delay is in the Liberty views. In r08 the
-core clock had 309 ps of latency at SS and 35 ps of skew.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 14 26
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - uncertainty
+   * - ``clk``
+     - west edge, between the ``in_`` and ``par_`` groups
+     - 666.67 ps (1.5 GHz)
+     - 10,000 ps
+     - 20 ps setup, 8 ps hold
+   * - ``ring_clk``
+     - south edge, westmost pin
+     - 10,000 ps (100 MHz)
+     - 10,000 ps
+     - 20 ps setup, 8 ps hold
+
+The two clocks are asynchronous, and no phase relation is assumed. The only
+paths between them are the four-phase handshake of a ring request and the
+reset synchronizers, each bounded to 666.67 ps inside the block. Both clocks
+must run while either reset is asserted. The block's clock tree starts at each
+clock pin, and its insertion delay is in the Liberty views. In r08 the core
+clock had 309 ps of latency at SS and 35 ps of skew.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each passes a
+three-stage synchronizer of flip-flops in the domain that it resets, so it
+takes effect at the third rising edge that samples it low and ends at the third
+that samples it high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 18 35 34
+
+   * - reset
+     - synchronized to
+     - resets
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - the streams, sequencer, lanes, output, configuration registers and
+       commit state
+     - 5 ``ring_clk`` cycles (50 ns), which is 75 ``clk`` cycles
+   * - ``ring_rst_n``
+     - ``ring_clk``, and ``clk`` for the core side of the crossing
+     - the ring node and both sides of the configuration crossing
+     - 5 ``ring_clk`` cycles (50 ns), which is 75 ``clk`` cycles
+
+A core reset alone empties the input register, the parameter queue, the
+lanes, the output register and FIFO, and the CTU and picture state. It clears
+every configuration register, the commit and the table-written state, and
+leaves the offset tables and the line buffer undefined. A picture in flight is
+abandoned and its remaining output beats are lost. While the core is in reset,
+``in_ready``, ``par_ready`` and ``out_valid`` are low, and the ring node answers
+every request for the core as refused, so the ring is always answered.
+
+A ring reset alone empties the ring node and its side of the crossing, and
+``ring_out_valid`` is low while it lasts. The core goes on filtering and returns
+its side of the crossing to idle. A write whose request had reached the core is
+applied, any other is not, and its response is lost in either case. A request
+that arrives during a ring reset, or at the first three edges after it, is
+ignored and gets no response, so the controller sends it again after its own
+time-out.
 
 Reset sequence
-==============
+--------------
 
-At power-up both ``rst_n`` and ``ring_rst_n`` must be asserted together,
-because the core's half of the configuration crossing is reset by the ring
-reset and everything else in the core by the core reset. Each must be held
-low for at least the specification's minimum of 5 ``ring_clk`` cycles (50 ns,
-75 ``clk`` cycles) with both clocks running. Either may later be asserted
-alone, with the effect that the specification gives.
+At power-up ``rst_n`` and ``ring_rst_n`` must be asserted together, because
+the core's half of the configuration crossing is reset by the ring reset and
+the rest of the core by the core reset. Each must be held low for at least its
+minimum length with both clocks running.
 
 After the resets end:
 
@@ -97,77 +403,208 @@ After the resets end:
 #. The core reset ends at the third rising ``clk`` edge that samples
    ``rst_n`` high, and the streams can take transfers from then on.
 #. The configuration registers and all three offset tables must be written
-   over the ring, and a commit written, before the first picture. Table
-   contents are undefined after a core reset.
+   over the ring, and a commit written, before the first picture.
 #. The first parameter word must carry the picture-start flag.
 
 The parser and the deblocking stage must be reset with the core, from the same
 ``rst_n``, and restart at a picture start. The beats carry no framing, so a
-core reset in mid-picture would otherwise frame the old CTU's remaining beats as
-a new one. To avoid that, the core takes no word without the picture-start flag
-outside a picture, and a stream that carries on past a core reset stops
+core reset in mid-picture would otherwise frame the old CTU's remaining beats
+as a new one. To avoid that, the core takes no word without the picture-start
+flag outside a picture, and a stream that carries on past a core reset stops
 instead.
 
 Configuration ring
 ==================
 
-========================== ========================================
-item                       value
-========================== ========================================
-node number                5
-pass-through latency       8 ``ring_clk`` cycles for each flit
-spacing between requests   10 ``ring_clk`` cycles, else busy
-========================== ========================================
+The ring is a chain of nodes on ``ring_clk`` with 16-bit flits. A packet is
+three flits on consecutive cycles: a header, an address and a data flit. The
+header holds the type (01 write, 10 read, 11 response), the node number, the
+status of a response and a tag that the response returns unchanged.
+
+======================== ==============================================
+item                     value
+======================== ==============================================
+node number              5
+pass-through latency     8 ``ring_clk`` cycles for each flit
+spacing between requests 10 ``ring_clk`` cycles between headers for node 5
+======================== ==============================================
 
 The node number is a constant of the ring node, and another number needs an
-RTL change.
+RTL change. A complete request for node 5 is replaced, in the same three
+cycles, by its response, and everything else passes unchanged.
+
+========== ===================================================================
+status     when
+========== ===================================================================
+done       the core applied the write, or read the register
+refused    a write while a picture is in flight, a commit before every offset
+           table has been written since the core reset, or any request while
+           the core is in reset
+unmapped   no register at the address for this kind of access
+busy       the header came less than 10 ``ring_clk`` cycles after the header
+           of the previous request for node 5 that was not answered busy
+========== ===================================================================
+
+The ring has no ready signal, and the busy status is its flow control. A busy
+request has no effect, and the controller must send it again. A table entry is
+built from its low half and the high half written after it, through one
+staging register shared by the three tables. A controller that sends table
+writes closer than 10 cycles must therefore resend, in order, the first table
+write answered busy and every table write after it. Keeping 10 cycles between
+the headers of requests for node 5 avoids the resends.
 
 Scan
 ====
 
-========= ============= ===================================== ==========
-chain     clock         ports                                 length
-========= ============= ===================================== ==========
-0 to 6    ``clk``       ``scan_in[0:6]``, ``scan_out[0:6]``   4,318 or 4,319
-7         ``ring_clk``  ``scan_in[7]``, ``scan_out[7]``       211
-========= ============= ===================================== ==========
+Full scan uses eight chains, and no chain crosses a clock domain.
 
-In shift ``scan_en`` is held at 1 and both clocks run at 10 ns, with 4 ns of
-external delay on ``scan_in`` and ``scan_out``. In functional mode
-``scan_en`` and ``scan_in`` must be held low. ``scan_out`` then carries a
-300 ps output budget so that every output is constrained, but nothing outside
-needs to sample it.
-The SRAMs are disabled while ``scan_en`` is high, so the chains do not test
-them, and the block has no memory test of its own. The chain lengths are
-those of r08, and each chain ends on a flip-flop next to its ``scan_out``
-pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 22
+
+   * - chain
+     - clock
+     - ports
+     - length (r08)
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - 4,318 or 4,319
+   * - 7
+     - ``ring_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 211
+
+The chains hold all 30,443 flip-flops of r08. In shift ``scan_en`` is held at
+1 and both clocks run at 10 ns (100 MHz), with 4 ns of external delay on
+``scan_in`` and ``scan_out``. Each synchronizer stage takes the chain in shift,
+so the raw resets reach no register. In functional mode ``scan_en`` and
+``scan_in`` must be held low. Each chain ends on a flip-flop next to its
+``scan_out`` pin. The SRAM enables are held off while ``scan_en`` is high, so
+the chains do not test the memories.
 
 Supply
 ======
 
-The block is fed from bumps above it, one 16 um pad for each rail every 50 um
-in both directions. VDD pads are centred at (12.5 + 50 i, 12.5 + 50 j) um from
-the block's lower-left corner, and VSS pads are offset by 25 um in x and y.
-The IR analysis feeds the grid at points along the M9 straps under these pads
-(``signoff/ilf_power.toml``). A different bump map needs those points written
-again with ``make power-sources`` and the drop analysed again.
+VDD and VSS are pins on the block's M8 and M9 straps, and the chip connects on
+either layer.
 
-The block's limit of 3% static drop covers its own grid, from the M9 straps
-under the pads down to the cells. The drop in the bumps, the package and any
-chip wiring between them and the block adds to it and must fit the chip's
-share of the budget.
+====== =========== ========== ========== ============================================
+layer  direction   width      pitch      straps for each net
+====== =========== ========== ========== ============================================
+M9     vertical    1.6 um     10 um      16, over the core's full height
+M8     horizontal  1.6 um     10 um      32, over the core's full width
+====== =========== ========== ========== ============================================
+
+On both layers a VDD and a VSS strap alternate every 5 um with 3.4 um between
+them, and the first is centred 2.5 um inside the core edge, which lies 2.16 um
+inside the die. The M9
+straps are centred at x = 9.66 + 10 n um for VDD and x = 4.66 + 10 n um for
+VSS, from the die's lower-left corner. The abstract obstructs M1 to M7 only,
+so the chip may route over the block on M8 and M9 between the straps.
+
+Bump points and drop
+--------------------
+
+The drop analysis assumes bumps above the block, one 16 um pad for each rail
+every 50 um in both directions. VDD pads are centred at
+(12.5 + 50 i, 12.5 + 50 j) um from the die's lower-left corner, and VSS pads
+are offset by 25 um in x and y. Each pad feeds the grid at points 4 um apart
+along the M9 straps of its net that lie under it (``signoff/ilf_power.toml``).
+
+====== ===== ============== ===================================================
+net    pads  source points  straps under a pad
+====== ===== ============== ===================================================
+VDD    28    196            two, with four points on each, except one strap
+                            under each of the seven pads on the east edge
+VSS    18    144            two, with four points on each
+====== ===== ============== ===================================================
+
+A chip whose bumps differ must write these points again with ``make
+power-sources`` and have the drop analysed again.
+
+The block's limit is 3% (21 mV) of static drop on each rail, from the source
+points down to the cells. In r08 the worst rail dropped 2.38% (16.6 mV) at the
+workload's power. The drop in the bumps, the package and any chip wiring
+between them and the block adds to this and must fit the chip's own share of
+the budget.
+
+Power
+=====
+
+The power is sign-off's analysis of the routed layout with its extracted
+parasitics, on the testbench's workload, idle and SAO-only runs, at the
+typical corner. The figures are those of r10, whose layout was not signed off.
+The SRAM power rests on the SRAMs' typical-only views and the specification's
+estimates of 3.0 mW for each line-buffer SRAM and 1.2 mW for each offset SRAM,
+and it is an estimate, as is every total that contains it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 18 24
+
+   * - run
+     - standard cells
+     - SRAMs (estimate)
+     - total (estimate)
+     - standard cells, share of the workload
+   * - workload
+     - 29.304 mW
+     - 103.899 mW
+     - 133.203 mW
+     - 100%
+   * - idle
+     - 3.131 mW
+     - 103.790 mW
+     - 106.921 mW
+     - 10.68% (at most 15%)
+   * - SAO-only
+     - 13.402 mW
+     - 103.795 mW
+     - 117.197 mW
+     - 45.73% (at most 50%)
 
 The grid was sized for about 137 mW at full load, 196 mA for each rail at
-0.7 V, of which the SRAMs take 37.2 mW by the specification's figures (see
-Floorplan, IR budget). Sign-off's power analysis of the routed block in r08
-gave 135.7 mW at the workload, 103.9 mW of it in the SRAMs, and a static drop
-of 2.38% (16.6 mV) at the worst rail. The SRAM share rests on their
-typical-only views and is an estimate, and so is the total.
+0.7 V (see Floorplan, IR budget).
 
-Open items
-==========
+SRAM views and derates
+======================
 
-The fifth whole sign-off run (r08) ended in SIGNOFF PASS, and the project's
-own checks pass except one. The SAO-only standard-cell power is 66.2% of the
-full load against the specification's 50% (``signoff/pending``), so the block
-is handed off as not signed off. The record of r08 gives the cause.
+The kit provides the SRAMs with a typical timing view only. Both Liberty views
+of the block, and the block's own sign-off at SS and FF, time the SRAMs from
+that view, and a wider derate covers the missing corners.
+
+====================== ====================================================
+item                   value
+====================== ====================================================
+setup                  SS, 0.63 V, 100 C
+hold                   SS and FF
+cells and nets         0.95 early, 1.05 late
+SRAM macros            0.90 early, 1.10 late
+====================== ====================================================
+
+The SRAM derate is twice the cell derate and is set on the two SRAM cells in
+``constraints/ilf.sdc`` and in ``ilf.sdc`` of the views. A chip that times the
+block flat from its netlist and parasitics must keep it. Every path through an
+SRAM is an estimate until slow and fast views exist.
+
+Not checked
+===========
+
+The last whole sign-off run, r08, ended in SIGNOFF PASS, with the SAO-only
+power share open at 66.2%. The r10 layout meets both power shares but has not
+been through a whole sign-off run. The following were not checked by the
+block's flow or sign-off and are left to the chip:
+
+- The SRAM layouts. The GDS holds empty SRAM cells, so DRC of the memories and
+  of the block with them merged has not been run.
+- Memory test. The chains do not reach the SRAMs, and the block has no memory
+  test of its own.
+- LVS with the flow's deck. Sign-off checks only that every pin and port of
+  the extracted GDS lies on its own net.
+- SRAM timing and power at any corner but typical, beyond the derate above.
+- The chip-level drop in the bumps, the package and the chip's wiring, and the
+  drop for any bump map other than the one above.
+- Crossings at the chip level. Sign-off checks the block's own crossings, but
+  not that the chip drives each port from the clock domain of the table in
+  Ports, nor how the chip generates and releases the two resets.
