@@ -78,6 +78,9 @@ check-floorplan: $(BUILD)/3_place.def
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py tests/cases/pin_moved.def flow/settings.tcl constraints/pin_order.txt > $(BUILD)/pin_moved.txt
 	grep -q "^FAIL pin_order" $(BUILD)/pin_moved.txt
+	! python3 scripts/check_floorplan.py tests/cases/supply_strap_m5.def flow/settings.tcl constraints/pin_order.txt \
+	  > $(BUILD)/supply_strap_m5.txt
+	grep -q "^FAIL supply_on_signal_layers: 2 supply wires on signal layers, longest 100.00 um" $(BUILD)/supply_strap_m5.txt
 
 test:
 	signoff run signoff/ilf.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci

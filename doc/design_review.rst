@@ -50,7 +50,7 @@ directed tests are parts of the bench run ``test=classes``.
    * - R5
      - 137 mW on 0.045 mm2 is about 3.05 W/mm2 and 196 mA a rail. One source point for each 50 um bump scales to about 5% of drop against 3%.
      - high
-     - Each bump is a 16 um pad modelled as source points on the M9 straps under it, with M8 and M9 straps of 1.6 um or more, at most 30 um apart.
+     - Each bump is a 16 um pad modelled as source points on the M9 straps under it, with M8 and M9 straps of 1.6 um or more, at most 30 um apart. Since r12 M8 carries 0.3 um straps every 1.62 um instead, so that every rail can stack to M8 or M9 without straps on a signal layer, and the drop fell.
      - sign-off ``ir`` at the first full pass, and its run record
    * - R6
      - The west half of the middle band is at most 9,900 um2, and the row storage and column buffer need about 7,800 um2 of it before routing.

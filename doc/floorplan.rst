@@ -173,37 +173,49 @@ Power grid
 layer        use                          width     pitch      extent
 ============ ============================ ========= ========== ========================
 M1, M2       VDD and VSS rails            0.018 um  row        every row
-M5           VDD and VSS rail straps      0.12 um   2.976 um   the whole core and
-                                                               over every SRAM
-M8           VDD and VSS straps           1.6 um    10 um      the whole core
+M8           VDD and VSS straps           0.3 um    1.62 um    the whole core
 M9           VDD and VSS straps, pins     1.6 um    10 um      the whole core
 ============ ============================ ========= ========== ========================
 
-The pitch is that of one net. On M8 and M9 a VDD and a VSS strap alternate
-every 5 um with 3.4 um between them, starting 2.5 um from the core edge, and
-the M9 straps are the block's supply pins. The rails reach M8 through the
-narrow M5 straps, with via stacks from M2 to M5 and from M5 to M8, and M8
-joins M9 with cuts at 0.114 um pitch. Over each SRAM an M5 grid of the same
-straps crosses the macro's M4 supply pins and joins the M8 straps above.
+The pitch is that of one net. Each M8 strap lies over every third rail of its
+own net, so every rail lies either under an M8 strap of its net or clear of
+M8. On M9 a VDD and a VSS strap alternate every 5 um with 3.4 um between
+them, starting 2.5 um from the core edge, and the M9 straps are the block's
+supply pins. M8 joins M9 with cuts at 0.114 um pitch.
 
-The stacks from M5 to M8 hold at most two rows of cuts. With the full 1.6 um
-of an M8 strap the stack's M6 pad was wider than the 0.64 um that the DRC deck
-allows, which gave 769 markers in r05, one at every M5 strap under an M8
-strap.
+The grid generator lays the rails, the straps and the cuts between M8 and M9.
+It builds no via stack through a layer that holds straps of its own grid, and
+M8 runs along the rails, so the flow's grid script draws the stacks itself
+through the database, single cuts on each layer's tracks with pads of the
+minimum area:
 
-Departure from the supply layers
---------------------------------
+- two stack columns 0.384 um apart from each rail up to each M9 strap of its
+  net, ending on M8 where an M8 strap of the net lies over the rail,
+- four columns from the SRAMs' M4 supply pins under each M9 strap of their
+  net, with bridges on M5 of at most 3.9 um from a pin under an M8 strap of
+  the other net to its stacked neighbour,
+- between the M9 straps, stacks from the SRAM pins within 0.45 um of an M8
+  strap of their net, with a jog on M7,
+- at a rail end more than 2 um past its last stack, such as beside an SRAM
+  halo, a stack with a jog on M7 of at most 0.54 um to the nearest M8 strap
+  of its net.
 
-The requirement places power on M8 and M9 only, above the M1 and M2 rails,
-and the M5 rail straps depart from it. M8 runs parallel to the M2 rails, and
-the grid generator builds no stack through a layer that holds straps of the
-same grid, so M8 straps over the rows cannot be joined to the rails below
-them. Run r04 found this after the first grid had left every SRAM VDD pin
-floating, and narrow M8 straps over each rail and an M3 bridge failed the same
-way. The M5 straps carry the rails up to M8 instead. With a VDD and a VSS
-strap of 0.12 um in every 2.976 um they cover about 8% of M5, which the signal
-router loses. The M8 and M9 straps meet design review R5, which asks for
-straps of 1.6 um or wider at most 30 um apart.
+Design review R5 asked for straps of 1.6 um or wider at most 30 um apart. The
+M9 straps keep that. M8 carries narrower straps at a finer pitch, 18.5% of the
+layer for each net against 16% for the 1.6 um straps at 10 um, because a wide
+M8 strap over a rail of the other net stops that rail's stack. Run r12 records
+the comparison with the grid of r04.
+
+Supply on the signal layers
+---------------------------
+
+The requirement places power on M8 and M9 only, above the M1 and M2 rails.
+Apart from the stacks' landing pads, the grid keeps to that except for the
+short M5 bridges and M7 jogs above and ten M3 bridges of 0.57 um in the top
+row beside the west chroma SRAM, 439 um2 of M3 to M7 in all. The grid of r04
+reached M8 through M5 straps of 0.12 um in every 2.976 um, 4,035 um2 or about
+8% of M5. The floorplan check holds each supply wire on M3 to M7 to 5 um and
+their total to 1,000 um2.
 
 Supply sources
 --------------

@@ -59,19 +59,30 @@ set south_pin_layer M5
 set south_pin_pitch_max 2.0
 
 # power grid
+# Each M8 strap lies on a rail of its own net, every third one, so that the rails
+# between them reach the M9 straps past them; the M9 straps are the block's pins.
 set rail_width 0.018
-set rail_strap_layer M5
-set rail_strap_width 0.12
-set rail_strap_pitch 2.976
-set rail_strap_offset 1.5
 set strap_layers {M8 M9}
-set strap_width 1.6
-set strap_pitch 10.0
-set strap_offset 2.5
+set lower_strap_width 0.3
+set lower_strap_pitch 1.62
+set lower_strap_offset 0.54
+set upper_strap_width 1.6
+set upper_strap_pitch 10.0
+set upper_strap_offset 2.5
 set strap_cut_pitch 0.114
-# four rows of cuts keep the M6 pads of the stacks under a 1.6 um M8 strap within
-# the deck's 0.64 um width, with twice the cuts of two rows for the SRAMs' drop
-set stack_max_rows 4
+# stacks under each M9 strap, side by side
+set rail_stack_columns 2
+set pin_stack_columns 4
+set stack_column_pitch 0.384
+# columns of stacks from the SRAM pins to M8 between the M9 straps, for each net, and
+# how far beyond an M8 strap a pin may lie to take one
+set pin_column_pitch 2.0
+set pin_jog 0.45
+# a rail end this far past its last stack takes a stack of its own, set in from the end
+set rail_end_reach 2.0
+set rail_end_inset 0.2
+# rails and SRAM pins without a stack of their own join a stacked neighbour within this span
+set stack_max_bridge 3.0
 
 # placement
 set place_density 0.70

@@ -14,9 +14,11 @@ import sys
 
 UTILIZATION_CEILING = 0.72
 SIGNAL_TOP_LAYER = 7
-# the rails reach the M8 straps through narrow M5 straps, because M8 runs along the
-# rails and takes no stacks from them over the rows
-SUPPLY_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
+# Supply runs on the M1 and M2 rails and the M8 and M9 straps. On the signal layers it
+# may only bridge a stack to a pin or rail nearby, within a few um and a small total.
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+SUPPLY_BRIDGE_MAX = 5.0
+SUPPLY_SIGNAL_AREA_MAX = 1000.0
 LANE_CHAINS = 7
 ROW_HEIGHT = 0.27
 
@@ -53,7 +55,7 @@ def read_lef_sizes():
 
 
 def read_def(path):
-    design = {"components": [], "pins": {}, "rows": [], "special_layers": set()}
+    design = {"components": [], "pins": {}, "rows": [], "special_layers": set(), "special_wires": []}
     section = None
     pin = None
     units = 1000.0
@@ -92,9 +94,14 @@ def read_def(path):
                 design["pins"][pin]["at"] = (int(placed.group(2)) / units, int(placed.group(3)) / units)
         elif section == "SPECIALNETS":
             # via stacks and their landing pads do not count as supply wires
-            for layer, width, shape in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\w+)", line):
+            wire = r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\w+) \( (-?\d+) (-?\d+) \)(?: \( (\S+) (\S+) \))?"
+            for layer, width, shape, x0, y0, x1, y1 in re.findall(wire, line):
                 if int(width) > 0 and shape != "DRCFILL":
                     design["special_layers"].add(layer)
+                    x1 = x0 if x1 in ("", "*") else x1
+                    y1 = y0 if y1 in ("", "*") else y1
+                    length = (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
+                    design["special_wires"].append((layer, int(width) / units, length))
     return design
 
 
@@ -113,7 +120,15 @@ def check_layers(settings, design):
     report("routing_layers", layer_number(signal_top) <= SIGNAL_TOP_LAYER and straps == {"M8", "M9"},
            f"signals up to {signal_top}, straps on {' '.join(sorted(straps))}")
     supply = {layer for layer in design["special_layers"] if layer.startswith("M")}
-    report("supply_layers", supply <= SUPPLY_LAYERS, f"supply wires on {' '.join(sorted(supply))}")
+    report("supply_layers", supply <= SUPPLY_LAYERS | {f"M{n}" for n in range(3, SIGNAL_TOP_LAYER + 1)},
+           f"supply wires on {' '.join(sorted(supply))}")
+    bridges = [(layer, width, length) for layer, width, length in design["special_wires"]
+               if layer not in SUPPLY_LAYERS]
+    longest = max((length for _, _, length in bridges), default=0.0)
+    area = sum(width * length for _, width, length in bridges)
+    report("supply_on_signal_layers", longest <= SUPPLY_BRIDGE_MAX and area <= SUPPLY_SIGNAL_AREA_MAX,
+           f"{len(bridges)} supply wires on signal layers, longest {longest:.2f} um (at most "
+           f"{SUPPLY_BRIDGE_MAX:g}), {area:.0f} um2 in all (at most {SUPPLY_SIGNAL_AREA_MAX:g})")
     high = sorted(name for name, pin in design["pins"].items()
                   if "layer" in pin and layer_number(pin["layer"]) > SIGNAL_TOP_LAYER
                   and name not in ("VDD", "VSS"))
