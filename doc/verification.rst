@@ -397,9 +397,13 @@ port at the specified clocks, so no test can catch them:
   node): the node loads the answer and drops its request one ring cycle after
   raising it, and by then the core, 15 times faster, has decided the request
   and holds its status
-- a column-buffer entry loaded at every beat of its row instead of at column
-  63 (``ilf_window_column``): its last load is still the beat of column 63,
-  which is the value that the next CTU reads
+- the test for a bilateral strength of 0 held true in a lane's context
+  (``ilf_lane``, line 69): a lane with the bilateral enable set and strength 0
+  then runs its bilateral filter and loads every neighbour set, but the
+  filter's product with a zero strength is the rounding constant 16 alone,
+  which the shift by 5 takes to an offset of 0, so only the power changes.
+  This mutant came with the window unit's change (run r10). The column-buffer
+  survivor of r08 is no longer drawn, because that change rewrote its line
 
 The other two act on the running flag of the luma line-buffer reader
 (``ilf_linebuf_reader``, lines 116 and 118) and leave its end count alone.
