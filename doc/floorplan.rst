@@ -46,8 +46,14 @@ sites and rows.
 
 The outline has grown with each synthesis, from the 153 x 305 um first assumed
 (design review R7) to 162.54 x 325.08 um in r01 and to 163.35 x 326.70 um in
-r05. It is fixed together with the pin order at RTL
-freeze and until then follows each synthesis.
+r05. It was fixed together with the pin order at RTL freeze, and the
+specification's limits hold the die to at most 53,367 um2. The floorplan still
+derives the outline from each synthesis in the same way, and keeps the frozen
+one unless the derived die area differs from it by more than 3%, where it
+stops and the outline has to be derived again. The window unit's change of
+r10 added 187 um2 of scan cells (16,305 um2), which derives a die of
+163.89 x 327.78 um, 0.7% over the frozen one, so the outline stays and the
+starting utilization is 63.3%.
 
 Note that 63% counts the SRAMs as fully used. The standard cells alone fill
 16,111 of the 35,116 um2 that the SRAMs leave free, which is 46%. After

@@ -35,6 +35,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* 
 # floorplan
 set utilization 0.63
 set aspect_ratio 2.0
+# outline frozen with the RTL; the floorplan derives it again from the synthesized
+# area and stops if that would move the die area by more than the tolerance
+set die_width 163.35
+set outline_tolerance 0.03
 set core_margin 2.16
 set site asap7sc7p5t
 set signal_layers M2-M7
