@@ -322,10 +322,10 @@ its logic does not toggle, and its offset enters the sum as zero. The
 flip-flops left ungated are the handshakes, synchronizers, stage valids, FIFO
 pointers and counters, the CC-SAO read flags and the sequencer state.
 
-The gated share was 99.59% (30,316 of 30,442 flip-flops) on the synthesized
-netlist of commit 62df54e, which r05 built, and 99.58% on that of commit
-1c5d59d, before the lane stages were shortened. The 126 ungated flip-flops are the reset synchronizers, the
-picture-end delay line, the ring node's marks and the other control above.
+The gated share is 99.58% (30,340 of 30,467 flip-flops) on the synthesized and
+the final netlist of commit ae4cb52, which r13 built. The 127 ungated
+flip-flops are the reset synchronizers, the picture-end delay line, the stage
+valids, the ring node's marks and flit valids and the other control above.
 
 Scan
 ====

@@ -10,7 +10,7 @@ ASAP7 hard macro of 163.35 x 326.70 um with its sixteen SRAMs inside, ten
 ``clk`` at 1.5 GHz and takes its configuration over a 100 MHz ring on
 ``ring_clk``. The three wide interfaces are on the west edge, the ring and
 scan ports on the south edge, and the supply is fed from bumps above the
-block. The final layout of r08 has 100,149 placed cells.
+block. The final layout of r13 has 92,490 placed cells.
 
 The ports, streams, ring packets and registers are specified in Interface and
 the function in the specification.
@@ -80,7 +80,7 @@ flow would and fails if any of the checks in the last column fails.
      - the pins as placed, in the format of ``constraints/pin_order.txt``
      - equal to ``constraints/pin_order.txt``
 
-The GDS of r08 passes the sign-off DRC. The two SRAM cells,
+The GDS of r13 passes the sign-off DRC. The two SRAM cells,
 ``fakeram_256x128`` and ``fakeram7_256x32``, are empty in the GDS because the
 kit has no layout for them. The chip's GDS merge must supply the memories'
 layouts under these names.
@@ -252,8 +252,8 @@ the output register and FIFO without a register, because a registered ready
 would repeat or drop a beat. The loop filter must drive it within its 300 ps.
 ``in_valid`` and ``out_ready`` also reach clock-gate enables, and a gate sees
 the clock earlier than its registers, so these two have somewhat less than the
-table's time inside. In r08 the worst setup
-slack was +21.5 ps at SS and the worst hold slack +3.9 ps at FF and +24.5 ps
+table's time inside. In r13 the worst setup
+slack was +8.6 ps at SS and the worst hold slack +8.4 ps at FF and +29.5 ps
 at SS.
 
 Pins and outline
@@ -313,7 +313,7 @@ both high. With input always valid and output always ready the block takes one
 beat a cycle, except in the last group row of each CTU, where it takes one
 every third cycle. The specification allows at most 4,300 cycles between the
 first beats of two full CTUs and 10 cycles of latency, and the testbench
-measured 4,227 and 10 in r08. Back-pressure on ``out_ready`` stops the input
+measured 4,227 and 10 in r13. Back-pressure on ``out_ready`` stops the input
 through the output FIFO's credits, and no beat is lost or repeated.
 
 Clocks
@@ -343,8 +343,8 @@ The two clocks are asynchronous, and no phase relation is assumed. The only
 paths between them are the four-phase handshake of a ring request and the
 reset synchronizers, each bounded to 666.67 ps inside the block. Both clocks
 must run while either reset is asserted. The block's clock tree starts at each
-clock pin, and its insertion delay is in the Liberty views. In r08 the core
-clock had 309 ps of latency at SS and 35 ps of skew.
+clock pin, and its insertion delay is in the Liberty views. In r13 the core
+clock had 335 ps of latency at SS and 33 ps of skew.
 
 Resets
 ======
@@ -465,17 +465,17 @@ Full scan uses eight chains, and no chain crosses a clock domain.
    * - chain
      - clock
      - ports
-     - length (r08)
+     - length (r13)
    * - 0 to 6
      - ``clk``
      - ``scan_in[0:6]``, ``scan_out[0:6]``
-     - 4,318 or 4,319
+     - 4,322 or 4,323
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 211
 
-The chains hold all 30,443 flip-flops of r08. In shift ``scan_en`` is held at
+The chains hold all 30,467 flip-flops of r13. In shift ``scan_en`` is held at
 1 and both clocks run at 10 ns (100 MHz), with 4 ns of external delay on
 ``scan_in`` and ``scan_out``. Each synchronizer stage takes the chain in shift,
 so the raw resets reach no register. In functional mode ``scan_en`` and
@@ -493,15 +493,17 @@ either layer.
 layer  direction   width      pitch      straps for each net
 ====== =========== ========== ========== ============================================
 M9     vertical    1.6 um     10 um      16, over the core's full height
-M8     horizontal  1.6 um     10 um      32, over the core's full width
+M8     horizontal  0.3 um     1.62 um    199, over the core's full width
 ====== =========== ========== ========== ============================================
 
-On both layers a VDD and a VSS strap alternate every 5 um with 3.4 um between
-them, and the first is centred 2.5 um inside the core edge, which lies 2.16 um
-inside the die. The M9
-straps are centred at x = 9.66 + 10 n um for VDD and x = 4.66 + 10 n um for
-VSS, from the die's lower-left corner. The abstract obstructs M1 to M7 only,
-so the chip may route over the block on M8 and M9 between the straps.
+On M9 a VDD and a VSS strap alternate every 5 um with 3.4 um between them, and
+the first is centred 2.5 um inside the core edge, which lies 2.16 um inside
+the die. The M9 straps are centred at x = 9.66 + 10 n um for VDD and
+x = 4.66 + 10 n um for VSS, from the die's lower-left corner. On M8 a VDD and
+a VSS strap alternate every 0.81 um, each over a rail of its own net, centred
+from y = 2.70 um to y = 324.27 um. The abstract obstructs M1 to M7 only. M8 is
+nearly full of straps, so chip wiring over the block can use M9 between its
+straps.
 
 Bump points and drop
 --------------------
@@ -524,7 +526,7 @@ A chip whose bumps differ must write these points again with ``make
 power-sources`` and have the drop analysed again.
 
 The block's limit is 3% (21 mV) of static drop on each rail, from the source
-points down to the cells. In r08 the worst rail dropped 2.38% (16.6 mV) at the
+points down to the cells. In r13 the worst rail dropped 1.41% (9.8 mV) at the
 workload's power. The drop in the bumps, the package and any chip wiring
 between them and the block adds to this and must fit the chip's own share of
 the budget.
@@ -534,7 +536,7 @@ Power
 
 The power is sign-off's analysis of the routed layout with its extracted
 parasitics, on the testbench's workload, idle and SAO-only runs, at the
-typical corner. The figures are those of r10, whose layout was not signed off.
+typical corner. The figures are those of r13.
 The SRAM power rests on the SRAMs' typical-only views and the specification's
 estimates of 3.0 mW for each line-buffer SRAM and 1.2 mW for each offset SRAM,
 and it is an estimate, as is every total that contains it.
@@ -549,20 +551,20 @@ and it is an estimate, as is every total that contains it.
      - total (estimate)
      - standard cells, share of the workload
    * - workload
-     - 29.304 mW
-     - 103.899 mW
-     - 133.203 mW
+     - 28.734 mW
+     - 103.871 mW
+     - 132.605 mW
      - 100%
    * - idle
-     - 3.131 mW
+     - 2.811 mW
      - 103.790 mW
-     - 106.921 mW
-     - 10.68% (at most 15%)
+     - 106.601 mW
+     - 9.78% (at most 15%)
    * - SAO-only
-     - 13.402 mW
+     - 12.890 mW
      - 103.795 mW
-     - 117.197 mW
-     - 45.73% (at most 50%)
+     - 116.685 mW
+     - 44.86% (at most 50%)
 
 The grid was sized for about 137 mW at full load, 196 mA for each rail at
 0.7 V (see Floorplan, IR budget).
@@ -591,9 +593,9 @@ SRAM is an estimate until slow and fast views exist.
 Not checked
 ===========
 
-The last whole sign-off run, r08, ended in SIGNOFF PASS, with the SAO-only
-power share open at 66.2%. The r10 layout meets both power shares but has not
-been through a whole sign-off run. The following were not checked by the
+The last whole sign-off run, r13 on commit ae4cb52, ended in SIGNOFF PASS,
+and every project check passed after it, the power shares included. The
+release bars of the sign-off command have not been run. The following were not checked by the
 block's flow or sign-off and are left to the chip:
 
 - The SRAM layouts. The GDS holds empty SRAM cells, so DRC of the memories and

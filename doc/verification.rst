@@ -316,12 +316,13 @@ clock comes from a clock gate, against 90%.
 =================== =============================== ============================================
 check               netlist                         result
 =================== =============================== ============================================
-four-state reset    synthesized, r08 (86bb8a3)      no control output unknown
-SLVT share          routed, r08 (86bb8a3)           10.6% of cells (10,636 of 100,149)
-gated share         routed, r08 (86bb8a3)           99.58% (30,316 of 30,443)
-scan shift          routed, r08 (86bb8a3)           all eight chains pass, no wrong bit
-floorplan           placed, r08 (86bb8a3)           every item passes, utilization 64.0%
-power ratios        routed, r08 (86bb8a3)           idle 11.7% passes, SAO-only 66.2% fails
+four-state reset    synthesized, r13 (ae4cb52)      no control output unknown
+SLVT share          routed, r13 (ae4cb52)           12.7% of cells (11,781 of 92,490)
+gated share         routed, r13 (ae4cb52)           99.58% (30,340 of 30,467)
+scan shift          routed, r13 (ae4cb52)           all eight chains pass, no wrong bit
+floorplan           placed, r13 (ae4cb52)           every item passes, utilization 64.4%
+views               r13 (ae4cb52)                   every item passes, 32 arcs within 5 ps
+power ratios        routed, r13 (ae4cb52)           idle 9.78%, SAO-only 44.86%, both pass
 =================== =============================== ============================================
 
 Sign-off
@@ -359,15 +360,17 @@ Status
 A result counts here only when ``runs/`` or a commit named here holds a record
 of it. Runs r03 and r05 to r07 were whole sign-off runs that ended in SIGNOFF
 FAIL, and their records give the misses and fixes. Run r08 (commit 86bb8a3)
-ended in SIGNOFF PASS with 28 checks passed. Its figures:
+ended in SIGNOFF PASS with the SAO-only power share open. Run r13 (commit
+ae4cb52), built from a clean checkout, ended in SIGNOFF PASS with 28 checks
+passed, and every project check passed after it. Its figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - r08 (commit 86bb8a3)
-   * - testbench on the RTL and on the netlists
+     - r13 (commit ae4cb52)
+   * - testbench on the RTL and on the netlists, twelve runs
      - pass, ``ctu_cycles`` 4,227, ``latency_cycles`` 10
    * - coverage of lines and branches
      - 100% and 100%
@@ -375,16 +378,20 @@ ended in SIGNOFF PASS with 28 checks passed. Its figures:
      - 27 of 30 over all modules, 18 of 20 in control logic
    * - equivalence, LVS, crossings, structure
      - pass
-   * - setup at SS, hold at SS and FF
-     - +21.5 ps, +3.9 ps (FF)
+   * - setup at SS, hold at SS, TT and FF
+     - +8.6 ps, +29.5, +17.4 and +8.4 ps
    * - clock pin slew at TT (at most 60 ps)
-     - 29.7 ps
+     - 28.2 ps
    * - static IR drop (at most 3%)
-     - 2.38%
+     - 1.41%
    * - DRC, routing
      - no violation, no open
    * - run record row (``runs/signoff.csv``)
      - written
+   * - scan shift through the eight chains, four-state reset, equivalence
+     - pass
+   * - idle and SAO-only power shares
+     - 9.78% and 44.86%
 
 Five mutants survive. Three were worked through on the RTL, applied there by
 hand as the report describes them, and left every run passing. They change no
@@ -441,8 +448,8 @@ Resets and scan
 ---------------
 
 The resets, scan and the four-state reset are covered as follows. The
-testbench results are on the RTL of commit 2c7ad6b with the reset points
-described under Resets, and the script results are those of r08.
+testbench results are those of r13, whose sign-off ran every bench run on
+the RTL and on the netlists, and the script results are those of r13.
 
 .. list-table::
    :header-rows: 1
@@ -481,15 +488,16 @@ described under Resets, and the script results are those of r08.
    * - both resets together at their minimum length from a random power-up
        state
      - both_resets, power-on reset, run from random register values
-     - pass on the RTL from three random starts and from all ones, not yet
-       run on the netlists
+     - pass on the RTL from three random starts and from all ones. The
+       both_resets run also passed on the netlists in sign-off's gate-level
+       check of r13, from that simulator's own start state
    * - scan shift through every chain
      - scan shift simulation (``scan-sim``) on the final netlist
-     - pass, all eight chains, no wrong bit (r08)
+     - pass, all eight chains, no wrong bit (r13)
    * - four-state reset
      - four-state check (``check-reset-x``) on the RTL and the synthesized
        netlist
-     - pass (r08)
+     - pass (r13)
 
 These are not covered:
 

@@ -109,3 +109,58 @@ stage did not produce the figure.
      - 100,149
      - 18,193
      - r08_fifth_signoff.rst
+   * - r09
+     - 86bb8a3
+     - power of the r08 layout split by unit and kind
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 100,149
+     - 18,193
+     - r09_power_breakdown.rst
+   * - r10
+     - a6ab52b
+     - final layout and power runs, window unit gated; SAO-only 45.7%, idle 10.7%
+     - +17.0 (flow)
+     - 0
+     - +0.5 (flow)
+     - -
+     - 0 router
+     - 102,117
+     - -
+     - r10_window_gating.rst
+   * - r11
+     - 2c7ad6b with the new stitch
+     - final layout, scan chains by clock net, slack and electrical checks
+     - +27.2
+     - 0
+     - +2.3
+     - -
+     - 0 router
+     - 90,125
+     - -
+     - r11_scan_order.rst
+   * - r12
+     - 2d9fee3 with the new grid
+     - final layout, grid without M5 straps, grid, routing, slack, electrical and ir checks
+     - +20.2
+     - 0
+     - +7.1
+     - 55 (63 before repair)
+     - 0 router
+     - -
+     - -
+     - r12_power_grid.rst
+   * - r13
+     - ae4cb52
+     - clean build, whole sign-off run (PASS) and every own check, power ratios met
+     - +8.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 92,490
+     - 17,652
+     - r13_sixth_signoff.rst

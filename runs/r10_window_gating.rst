@@ -70,4 +70,7 @@ unit of the SAO-only run: its clock tree (1.2 mW) feeds six small gated nets
 spread from the window to the output.
 
 This layout was an intermediate one and was not signed off. Its flow reports
-gave +17.0 ps of setup and +0.5 ps of hold, with 647 clock gates.
+gave +17.0 ps of setup and +0.5 ps of hold, with 647 clock gates. Its die was
+163.89 x 327.78 um, because the floorplan then derived the outline again from
+each synthesis, and the change had added 187 um2 of scan cells. Commit ae4cb52
+keeps the frozen outline within 3% of the derived one, and r13 is built on it.

@@ -101,7 +101,9 @@ slack, electrical and ir checks passed::
     figures: setup_slack_ns=0.020165 hold_slack_ns=0.007057 ir_drop_pct=1.315
 
 Setup at SS is +20.2 ps and hold +7.1 ps at FF, and the worst rail drops
-1.32% (9.2 mV), so the grid was taken.
+1.32% (9.2 mV), so the grid was taken. That layout had the die of 163.89 x
+327.78 um that the floorplan then derived from the larger synthesis (see r10).
+On the frozen outline, in r13, the drop is 1.41%.
 
 Open points:
 
