@@ -41,7 +41,7 @@ The split of ``make power-breakdown`` on this layout, by kind, mW::
       leakage                             0.153    0.207    0.191
       total                              28.734    2.811   12.890
 
-Against r10 the grid and the scan order took 0.5 mW of clock tree from the
+Against r10 the grid and the scan order took 0.6 mW of clock tree from the
 SAO-only run and 0.3 mW from idle. The largest units of the SAO-only run are
 now the window's read multiplexers and control (1.8 mW), the lane pipeline
 (1.8 mW), the held columns (1.4 mW), the row storage (1.4 mW), the sequencer
