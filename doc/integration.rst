@@ -594,8 +594,9 @@ Not checked
 ===========
 
 The last whole sign-off run, r13 on commit ae4cb52, ended in SIGNOFF PASS,
-and every project check passed after it, the power shares included. The
-release bars of the sign-off command have not been run. The following were not checked by the
+and every project check passed after it, the power shares included. Run r14
+on commit 1341381, with the same build inputs, passed the sign-off command's
+release bars. The following were not checked by the
 block's flow or sign-off and are left to the chip:
 
 - The SRAM layouts. The GDS holds empty SRAM cells, so DRC of the memories and

@@ -164,3 +164,14 @@ stage did not produce the figure.
      - 92,490
      - 17,652
      - r13_sixth_signoff.rst
+   * - r14
+     - 1341381
+     - clean build, whole sign-off run with the release bars (PASS)
+     - +8.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 92,490
+     - 17,652
+     - r14_release_run.rst
