@@ -20,25 +20,30 @@ Hand-off views
 
 ``make views`` writes the views from the final layout into
 ``build/ilf/views``, and ``make check-views`` opens each one as the chip's
-flow would and fails if any of the checks in the last column fails.
+flow would and fails if any of the checks in the last column fails. The block
+is signed off in two modes, functional (``func``) and scan shift (``shift``),
+and the constraints and timing models are written once for each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 14 14 30 31
+   :widths: 10 15 7 13 25 30
 
    * - view
      - file
+     - mode
      - corner
      - content
      - checked on opening
    * - layout
      - ``ilf.gds``
+     - all
      - none
      - final layout with the standard-cell layouts merged, SRAM cells empty
      - top cell ``ilf`` of the abstract's size, and no empty cell but the two
        SRAMs
    * - abstract
      - ``ilf.lef``
+     - all
      - none
      - outline, signal pins, VDD and VSS on the M8 and M9 straps,
        obstructions on M1 to M7
@@ -47,35 +52,61 @@ flow would and fails if any of the checks in the last column fails.
        straps, M1 to M7 closed except within 0.2 um of a pin, and no
        obstruction over a pin
    * - timing
-     - ``ilf_ss.lib``
+     - ``ilf_func_ss.lib``
+     - func
      - SS, 0.63 V, 100 C
      - timing model of the routed block with its extracted parasitics
      - corner, every port, both clocks as clock pins, setup and hold at the
-       inputs, clock-to-output at the outputs, arcs against the block's own
-       timing
+       inputs, no arc at an input that the mode holds, clock-to-output at the
+       outputs, arcs against the block's own timing in the same mode
    * - timing
-     - ``ilf_ff.lib``
+     - ``ilf_func_ff.lib``
+     - func
      - FF, 0.77 V, 0 C
      - as the SS model
      - as the SS model, and every clock-to-output below 90% of the SS one
+   * - timing
+     - ``ilf_shift_ss.lib``
+     - shift
+     - SS, 0.63 V, 100 C
+     - as the functional models
+     - as the functional models
+   * - timing
+     - ``ilf_shift_ff.lib``
+     - shift
+     - FF, 0.77 V, 0 C
+     - as the functional models
+     - as the functional models
    * - netlist
      - ``ilf.v``
+     - all
      - none
      - routed netlist without fill, tap or decap cells
      - module ``ilf`` with exactly the ports of the pin order
    * - parasitics
      - ``ilf.spef``
-     - one extraction, used at both corners
+     - all
+     - one extraction, used at every corner
      - extracted parasitics of the routed netlist
      - design name and every port
    * - constraints
-     - ``ilf.sdc``
-     - SS and FF
-     - the constraints that the layout was closed with
+     - ``ilf_func.sdc``
+     - func
+     - SS, TT and FF
+     - ``constraints/ilf_func.sdc`` as sign-off times it, written out as
+       plain SDC
      - SDC commands only, no file of the sign-off installation or the flow,
-       read without error with the netlist and the kit's SS and FF Liberty
+       read with the netlist and the kit's SS and FF Liberty without error or
+       unknown object, and ``check_setup`` clean but for the two resets
+   * - constraints
+     - ``ilf_shift.sdc``
+     - shift
+     - SS, TT and FF
+     - ``constraints/ilf_shift.sdc`` in the same way
+     - as ``ilf_func.sdc``
    * - pin order
      - ``ilf_pins.txt``
+     - all
      - none
      - the pins as placed, in the format of ``constraints/pin_order.txt``
      - equal to ``constraints/pin_order.txt``
@@ -85,35 +116,137 @@ The GDS of r13 passes the sign-off DRC. The two SRAM cells,
 kit has no layout for them. The chip's GDS merge must supply the memories'
 layouts under these names.
 
+Constraints
+-----------
+
+``ilf_func.sdc`` is the constraints file for the chip's functional timing,
+and ``ilf_shift.sdc`` that for scan shift. Each is written by the timer from
+the mode's source constraints on the final layout, with the extracted
+parasitics read. The exceptions, case analysis, loads, derates and driving
+cells are written out literally, ``set_driving_cell`` names no library, and
+the first command sets the units to ps and fF. A file therefore reads with the
+netlist and the kit's Liberty alone, at any corner.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the source constraints express as a reference register's clock pin.
+Sign-off picks that register with one corner loaded, so its choice differs
+between SS, TT and FF. The views are written with all three corners loaded,
+and the reference register is the one whose arrival is nearest the mean at
+every corner. One file thus serves every corner of its mode. Both modes name
+the same two registers. The table compares the reference register's arrival
+with that of sign-off's own choice at each corner, both taken from sign-off's
+analysis of r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 15 15 15
+
+   * - clock
+     - reference register of the views
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``u_window.u_above.g_luma_group[5].g_luma[3].value[14]``
+     - -1.35 ps
+     - -1.04 ps
+     - -0.95 ps
+   * - ``ring_clk``
+     - ``u_ring_config.u_ring_node.g_stage[3].data[3]``
+     - +0.16 ps
+     - +0.03 ps
+     - +0.04 ps
+
+A negative figure means that the views' reference sees the clock earlier
+than sign-off's. The block's inputs then arrive earlier by that much, which
+adds it to their setup slack and takes it from their hold slack, and the
+outputs are required earlier by the same amount. The difference comes from
+the flow's own extraction and timer and not from the choice of corners. A
+file written with one corner loaded was up to 2.17 ps from sign-off (``clk``
+at FF), so a file for each corner would not be closer.
+
+The flow closes the layout in a mode of its own (``constraints/ilf_flow.sdc``),
+in which ``scan_en`` is free and the scan ports have hold budgets only, so
+that the shift paths get hold repair. Sign-off does not time that mode, and
+its constraints and models are not handed off. ``make views`` removes an
+``ilf.sdc``, ``ilf_ss.lib`` or ``ilf_ff.lib`` that an earlier build left in
+the folder.
+
+Timing models
+-------------
+
 Each timing model is written in a session of its own with only its corner's
 libraries loaded, because with both corners loaded the fast model takes the
-slow clock-to-output delays. The models are timed with the flow's constraints,
-in which ``scan_en`` and ``scan_in`` are free, so the scan ports carry the
-arcs of both the shift and the functional paths. The driving cell is left out
-while a model is written, because a driving cell on a clock port would enter
-every arc. ``rst_n`` and ``ring_rst_n`` have setup checks only, since both
-enter synchronizers. The 23 unread bits of ``par_data`` (bits 0 to 2 below
-the QP band and the reserved bits 44 to 63) have no arcs.
+slow clock-to-output delays. A model is timed with its mode's view
+constraints without the ``set_driving_cell`` commands, because a driving cell
+on a clock port would enter every arc. ``rst_n`` and ``ring_rst_n`` have setup
+checks only, since both enter synchronizers. The 23 unread bits of
+``par_data`` (bits 0 to 2 below the QP band and the reserved bits 44 to 63)
+have no arcs.
+
+In the functional models ``scan_en`` and ``scan_in`` are held at 0 and have
+no arcs. In the shift models ``scan_en`` is held at 1 and has no arc, and each
+``scan_in`` has setup and hold against the clock of its chain. Every other
+port has the same arcs in both modes.
 
 The setup and hold checks of a model already hold the block's derates of 0.95
 and 1.05, and no clock uncertainty. The clock-to-output arcs are nominal and
 take the chip's derates. A chip that applies ``set_timing_derate
 -cell_check`` to the model therefore derates its checks twice. The bounds on
 the clock crossings inside the block are path exceptions and are not in the
-models. The arc comparison times eight ports (``in_data[5]``, ``par_valid``,
-``out_ready``, ``ring_in_data[3]``, ``scan_in[7]``, ``out_data[9]``,
-``in_ready`` and ``ring_out_valid``) in the model and in the flat block, and
-fails on a difference above 5 ps.
+models.
 
-``ilf.sdc`` is written by the timer after the final stage. The mean clock
-arrivals that the source constraints take from the sign-off command's SDC
-procedures are resolved to a register's clock pin, and
-``set_driving_cell`` names no library, so the file reads with the netlist and
-the kit's Liberty alone. Its scan ports are in the flow's mode, with
-``scan_en`` free and hold budgets only on ``scan_in`` and ``scan_out``. The
-modes that sign-off times are ``constraints/ilf_func.sdc`` and
-``constraints/ilf_shift.sdc``, which source ``constraints/ilf.sdc`` and need
-the sign-off command's SDC procedures.
+Scan shift at the chip
+----------------------
+
+The chip must time scan shift with the shift models, and not flat from the
+netlist and parasitics. The kit's clock gate, ``ICGx1_ASAP7_75t_R``, has a
+condition on ENA and SE on its clock arc, and the open timer passes no rising
+clock edge through a gate whose SE is held at 1. In shift the block's clock
+gates have SE at 1, so a flat analysis with the kit's Liberty leaves the
+registers behind them unclocked (50,506 unconstrained endpoints at SS) and
+reports no violation on them. The block's own shift paths were signed off
+with that condition removed from the kit's view, and the shift models carry
+their result to the block's pins. A chip that still times shift flat must
+remove the condition in the same way.
+
+Comparison with the block
+-------------------------
+
+For each mode and corner, the check times the following ports in the model
+and in the flat block, the latter with its parasitics, its derates and the
+mode's case analysis. It reads the kit's sequential Liberty with the clock
+gates' condition removed, as sign-off does. The check fails on a difference
+above 5 ps, which is left for table lookup, since the same timer reads both.
+
+======= ==============================================================================
+mode    ports
+======= ==============================================================================
+func    ``in_data[5]``, ``par_valid``, ``out_ready``, ``ring_in_data[3]``,
+        ``out_data[9]``, ``in_ready``, ``ring_out_valid``, ``scan_out[7]``
+shift   ``scan_in[0]``, ``scan_in[7]``, ``in_data[5]``, ``ring_in_data[3]``,
+        ``scan_out[0]``, ``scan_out[7]``, ``out_data[9]``, ``ring_out_valid``
+======= ==============================================================================
+
+Setup and hold are compared at the inputs, the latest and earliest output at
+the outputs, 16 figures for each mode and corner. On the layout of r13 the
+largest differences were:
+
+===== ======= ============= =========================================
+mode  corner  largest       at
+===== ======= ============= =========================================
+func  SS      +0.91 ps      ``ring_out_valid``, latest output
+func  FF      +0.61 ps      ``in_ready``, latest output
+shift SS      +0.91 ps      ``ring_out_valid``, latest output
+shift FF      +0.54 ps      ``out_data[9]``, latest output
+===== ======= ============= =========================================
+
+The other ports of the models, the TT corner, for which no model is written,
+and the crossing bounds were not compared. Both view SDC files are read at SS
+and FF only. The two resets have no input delay, so ``check_setup`` lists
+them and the three synchronizer stages that they alone reach, as it does at
+sign-off, and the open timer does not time the 666.67 ps bound from a reset
+pin.
 
 Ports
 =====
@@ -586,8 +719,9 @@ SRAM macros            0.90 early, 1.10 late
 ====================== ====================================================
 
 The SRAM derate is twice the cell derate and is set on the two SRAM cells in
-``constraints/ilf.sdc`` and in ``ilf.sdc`` of the views. A chip that times the
-block flat from its netlist and parasitics must keep it. Every path through an
+``constraints/ilf.sdc`` and in ``ilf_func.sdc`` and ``ilf_shift.sdc`` of the
+views. A chip that times the block flat from its netlist and parasitics must
+keep it. Every path through an
 SRAM is an estimate until slow and fast views exist.
 
 Not checked
@@ -606,6 +740,8 @@ block's flow or sign-off and are left to the chip:
 - LVS with the flow's deck. Sign-off checks only that every pin and port of
   the extracted GDS lies on its own net.
 - SRAM timing and power at any corner but typical, beyond the derate above.
+- Scan shift timed flat with the kit's view of the clock gate, which leaves
+  the gated registers untimed (see Hand-off views, Scan shift at the chip).
 - The chip-level drop in the bumps, the package and the chip's wiring, and the
   drop for any bump map other than the one above.
 - Crossings at the chip level. Sign-off checks the block's own crossings, but

@@ -12,7 +12,9 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
-VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef _ss.lib _ff.lib .v .spef .sdc _pins.txt)
+VIEW_MODES := func shift
+VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef .v .spef _pins.txt) \
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/ilf_$(mode).sdc $(BUILD)/views/ilf_$(mode)_ss.lib $(BUILD)/views/ilf_$(mode)_ff.lib)
 views: $(VIEWS)
 
 # clock tree
@@ -58,15 +60,23 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(KIT_GDS)
 	@! grep -i "warning\|error" $(BUILD)/6_gds.log | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY" \
 	  || (rm -f $@; false)
 
-# hand-off views, a session for each corner
-$(BUILD)/views/ilf_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+# hand-off views: the constraints of each sign-off mode, and its models a session for each corner
+$(BUILD)/views/ilf_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/ilf_%.sdc flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(BUILD)/views
-	VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_$*.log)
+	VIEW_MODE=$* VIEW_CORNER= ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_$*_sdc.log)
 
-$(BUILD)/views/ilf.lef $(BUILD)/views/ilf_pins.txt $(BUILD)/views/ilf.sdc $(BUILD)/views/ilf.v $(BUILD)/views/ilf.spef &: \
-  $(BUILD)/6_final.odb $(BUILD)/6_final.sdc $(BUILD)/6_final.v $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+$(BUILD)/views/ilf_func_%.lib: $(BUILD)/views/ilf_func.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+	VIEW_MODE=func VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_func_$*.log)
+
+$(BUILD)/views/ilf_shift_%.lib: $(BUILD)/views/ilf_shift.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+	VIEW_MODE=shift VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_shift_$*.log)
+
+# The views of the flow's own mode are removed, so that no folder hands them off.
+$(BUILD)/views/ilf.lef $(BUILD)/views/ilf_pins.txt $(BUILD)/views/ilf.v $(BUILD)/views/ilf.spef &: \
+  $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(BUILD)/views
-	VIEW_CORNER= ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf.log)
+	rm -f $(BUILD)/views/ilf.sdc $(BUILD)/views/ilf_ss.lib $(BUILD)/views/ilf_ff.lib $(BUILD)/views/ilf_ss.log $(BUILD)/views/ilf_ff.log
+	VIEW_MODE= VIEW_CORNER= ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf.log)
 
 $(BUILD)/views/ilf.gds: $(BUILD)/6_final.gds
 	mkdir -p $(BUILD)/views

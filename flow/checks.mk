@@ -100,12 +100,13 @@ VIEW_CASES := tests/cases
 
 .PHONY: check-views check-views-case
 
-# The resets have no hold check in the constraints, so their models carry
-# setup arcs only, and the kit ships no layout for the SRAMs.
+# The resets have no hold check and no input delay in the constraints, so their models carry
+# setup arcs only and check_setup lists them, and the kit ships no layout for the SRAMs.
 check-views: views
 	mkdir -p $(CHECKS)
 	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from signoff/ilf.toml \
-	  --no-hold rst_n ring_rst_n --allow-empty 'fakeram*' --compare --work $(CHECKS)/views
+	  --no-hold rst_n ring_rst_n --asynchronous rst_n ring_rst_n --allow-empty 'fakeram*' --compare \
+	  --jobs $(THREADS) --work $(CHECKS)/views
 
 check-views-case:
 	mkdir -p $(CHECKS)
@@ -118,17 +119,38 @@ check-views-case:
 	grep -q "^  M7: no obstruction" $(CHECKS)/views_lef_bad.txt
 	grep -q "^  M4: obstruction over pin in_valid" $(CHECKS)/views_lef_bad.txt
 	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_lib_bad/pin_order.txt \
-	  --liberty ss=$(VIEW_CASES)/views_lib_bad/ilf_ss.lib ff=$(VIEW_CASES)/views_lib_bad/ilf_ff.lib > $(CHECKS)/views_lib_bad.txt
+	  --liberty func_ss=$(VIEW_CASES)/views_lib_bad/ilf_ss.lib func_ff=$(VIEW_CASES)/views_lib_bad/ilf_ff.lib > $(CHECKS)/views_lib_bad.txt
 	grep -q "^  ring_clk: not a clock pin" $(CHECKS)/views_lib_bad.txt
 	grep -q "^  in_valid: no hold arc" $(CHECKS)/views_lib_bad.txt
-	grep -q "^FAIL views liberty_corners: 1 FF outputs within 10% of SS" $(CHECKS)/views_lib_bad.txt
+	grep -q "^FAIL views liberty_corners_func: 1 FF outputs within 10% of SS" $(CHECKS)/views_lib_bad.txt
 	for constraints in signoff_helper slow_library; do \
 	  ! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_sdc_bad/pin_order.txt --netlist $(VIEW_CASES)/views_sdc_bad/ilf.v \
-	    --sdc $(VIEW_CASES)/views_sdc_bad/$$constraints.sdc --work $(CHECKS)/views_sdc_$$constraints \
+	    --sdc func=$(VIEW_CASES)/views_sdc_bad/$$constraints.sdc --work $(CHECKS)/views_sdc_$$constraints \
 	    > $(CHECKS)/views_sdc_$$constraints.txt || exit 1; \
 	done
 	grep -q "^  line 4: names /opt/signoff/sdc.tcl" $(CHECKS)/views_sdc_signoff_helper.txt
-	grep -q "^  ff: Error .*library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found" $(CHECKS)/views_sdc_slow_library.txt
+	grep -q "^  ff: unresolved, Error .*library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found" $(CHECKS)/views_sdc_slow_library.txt
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_sdc_bad/pin_order.txt --netlist $(VIEW_CASES)/views_sdc_bad/ilf.v \
+	  --sdc func=$(VIEW_CASES)/views_sdc_bad/stale_reference.sdc shift=$(VIEW_CASES)/views_sdc_bad/unconstrained.sdc \
+	  --work $(CHECKS)/views_sdc_modes > $(CHECKS)/views_sdc_modes.txt
+	grep -q "^FAIL views sdc_func: does not stand alone" $(CHECKS)/views_sdc_modes.txt
+	grep -q "^  ss: unresolved, .*stale_reference.sdc line 4, pin .*not found" $(CHECKS)/views_sdc_modes.txt
+	grep -q "^FAIL views sdc_shift: does not stand alone" $(CHECKS)/views_sdc_modes.txt
+	grep -q "^  ff: check_setup, unconstrained endpoint: in_ready" $(CHECKS)/views_sdc_modes.txt
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_arcs_bad/pin_order.txt --sdc func=$(VIEW_CASES)/views_arcs_bad/ilf_func.sdc \
+	  --liberty func_ss=$(VIEW_CASES)/views_arcs_bad/ilf_shift_ss.lib func_ff=$(VIEW_CASES)/views_arcs_bad/ilf_shift_ff.lib \
+	  > $(CHECKS)/views_lib_mode.txt
+	grep -q "^  scan_in\[7\]: hold_rising, setup_rising arcs, but func holds it by case analysis" $(CHECKS)/views_lib_mode.txt
+	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_arcs_bad/pin_order.txt --netlist $(VIEW_CASES)/views_arcs_bad/ilf.v \
+	  --spef $(VIEW_CASES)/views_arcs_bad/ilf.spef \
+	  --sdc func=$(VIEW_CASES)/views_arcs_bad/ilf_func.sdc shift=$(VIEW_CASES)/views_arcs_bad/ilf_shift.sdc \
+	  --liberty func_ss=$(VIEW_CASES)/views_arcs_bad/ilf_func_ss.lib func_ff=$(VIEW_CASES)/views_arcs_bad/ilf_func_ff.lib \
+	  shift_ss=$(VIEW_CASES)/views_arcs_bad/ilf_func_ss.lib shift_ff=$(VIEW_CASES)/views_arcs_bad/ilf_func_ff.lib \
+	  --compare --jobs $(THREADS) --work $(CHECKS)/views_arcs_bad > $(CHECKS)/views_arcs_bad.txt
+	grep -q "^PASS views arcs_func: 32 figures" $(CHECKS)/views_arcs_bad.txt
+	grep -q "^FAIL views arcs_shift: shift models differ" $(CHECKS)/views_arcs_bad.txt
+	grep -q "^  scan_in\[7\] setup shift ss: view None, block" $(CHECKS)/views_arcs_bad.txt
+	grep -q "^  scan_in\[0\] hold shift ff: view None, block" $(CHECKS)/views_arcs_bad.txt
 	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_gds_bad/pin_order.txt --gds $(VIEW_CASES)/views_gds_bad/ilf.gds \
 	  --allow-empty 'fakeram*' > $(CHECKS)/views_gds_bad.txt
 	grep -q "^  DFFHQNx1_ASAP7_75t_R: empty cell" $(CHECKS)/views_gds_bad.txt

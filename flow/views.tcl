@@ -3,8 +3,9 @@ source flow/common.tcl
 set view_dir $build/views
 file mkdir $view_dir
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 
-# timing model, one corner a session, or the model takes the slow clock-to-output at every corner
+# timing model of a mode, one corner a session, or the model takes the slow clock-to-output at every corner
 if {$corner ne ""} {
   set libraries [dict create ss $slow_libs ff $fast_libs]
   foreach library [dict get $libraries $corner] {
@@ -13,20 +14,61 @@ if {$corner ne ""} {
   read_db $build/6_final.odb
   set design [[ord::get_db_block] getName]
 
-  # A driving cell on the clock port would enter every arc of the model, so
-  # set_driving_cell is left out of the constraints that the views are timed with.
-  rename set_driving_cell driving_cell_for_flow
-  proc set_driving_cell {args} {}
-  set ::clock_tree_built 1
-  read_sdc $flow_sdc
-  rename set_driving_cell ""
-  rename driving_cell_for_flow set_driving_cell
-  set_propagated_clock [all_clocks]
+  # A driving cell on the clock port would enter every arc of the model, so the
+  # model is timed from the mode's view constraints without set_driving_cell.
+  set stream [open $view_dir/${design}_$mode.sdc]
+  set constraints [read $stream]
+  close $stream
+  regsub -all -line {^set_driving_cell .*\n} $constraints {} constraints
+  set model_sdc $build/views_${mode}_$corner.sdc
+  set stream [open $model_sdc w]
+  puts -nonewline $stream $constraints
+  close $stream
+  read_sdc $model_sdc
   read_spef $build/6_final.spef
 
-  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_${mode}_$corner $view_dir/${design}_${mode}_$corner.lib
   report_worst_slack -max
   report_worst_slack -min
+} elseif {$mode ne ""} {
+  # Sign-off resolves each port budget's reference register with one corner loaded.
+  # With the three sign-off corners loaded, the register is the one nearest the
+  # mean arrival at every corner, so one file serves every corner of the mode.
+  set typical_libs [lmap library $slow_libs { string map {_SS_ _TT_} $library }]
+  define_corners ss tt ff
+  foreach view_corner {ss tt ff} libraries [list $slow_libs $typical_libs $fast_libs] {
+    foreach library $libraries {
+      read_liberty -corner $view_corner $library
+    }
+  }
+  read_db $build/6_final.odb
+  set design [[ord::get_db_block] getName]
+  foreach view_corner {ss tt ff} {
+    read_spef -corner $view_corner $build/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/${design}_$mode.sdc
+  write_sdc $build/views_$mode.sdc
+
+  # The SDC names a corner's library in each set_driving_cell, which a timer with
+  # another corner loaded cannot find, so the library is left to the timer.
+  set stream [open $build/views_$mode.sdc]
+  set constraints [read $stream]
+  close $stream
+  regsub -all -line {^# (generated-by|libraries): .*\n} $constraints {} constraints
+  regsub -all -line {^(set_driving_cell) -library \S+} $constraints {\1} constraints
+  set written {}
+  set stream [open $view_dir/${design}_$mode.sdc w]
+  puts $stream "# written by make views: constraints/${design}_$mode.sdc resolved on the final layout at SS, TT and FF"
+  puts $stream "set_units -time ps -capacitance fF"
+  foreach line [split [string trimright $constraints \n] \n] {
+    if {[string match set_timing_derate* $line]} {
+      if {$line in $written} continue
+      lappend written $line
+    }
+    puts $stream $line
+  }
+  close $stream
 } else {
   read_db $build/6_final.odb
   set block [ord::get_db_block]
@@ -148,17 +190,6 @@ if {$corner ne ""} {
       puts $stream "$edge [lindex $pin 2]"
     }
   }
-  close $stream
-
-  # The flow's SDC names the slow library in each set_driving_cell, which a timer
-  # with the fast Liberty loaded cannot find, so the library is left to the timer.
-  set stream [open $build/6_final.sdc]
-  set constraints [read $stream]
-  close $stream
-  regsub -all -line {^(set_driving_cell) -library \S+} $constraints {\1} constraints
-  set stream [open $view_dir/$design.sdc w]
-  puts $stream "set_units -time ps -capacitance fF"
-  puts -nonewline $stream $constraints
   close $stream
 
   foreach suffix {v spef} {

@@ -2,16 +2,18 @@
 """Opens the block's hand-off views as the chip's integration would, and holds them to
 the frozen pin order, the edges, the supply straps, the corners and the block's own timing.
 
-usage: check_views.py --pin-order constraints/pin_order.txt [--views DIR] [--lef F] [--liberty ss=F ff=F]
-         [--netlist F] [--spef F] [--sdc F] [--pins F] [--gds F] [--def F] [--kit-lib-dir DIR]
-         [--sram-lib F ...] [--compare] [--work DIR]
+usage: check_views.py --pin-order constraints/pin_order.txt [--views DIR] [--lef F]
+         [--liberty MODE_CORNER=F ...] [--sdc MODE=F ...] [--netlist F] [--spef F] [--pins F] [--gds F]
+         [--def F] [--kit-lib-dir DIR] [--sram-lib F ...] [--asynchronous PORT ...] [--compare] [--work DIR]
 
 Each view given is checked, and --views gives all of them. Each check prints PASS or FAIL
 with its figures, and the exit code is 1 if any fails or cannot run.
 """
 import argparse
+import concurrent.futures
 import fnmatch
 import glob
+import gzip
 import os
 import re
 import shutil
@@ -23,16 +25,28 @@ import tomllib
 DESIGN = "ilf"
 CLOCKS = ("clk", "ring_clk")
 CORNERS = {"ss": ("SS", 0.63, 100.0), "ff": ("FF", 0.77, 0.0)}
+MODES = ("func", "shift")
 OBSTRUCTED_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = {"M8", "M9"}
 # an opening in an obstruction may reach this far from the pin that it frees
 PIN_CLEARANCE = 0.2
 # view against block, in ps: the same timer reads both, so only table lookup separates them
 ARC_TOLERANCE = 5.0
-# ports whose arcs are compared: inputs with their capture clock, outputs with their launch clock
-COMPARED_INPUTS = [("in_data[5]", "clk"), ("par_valid", "clk"), ("out_ready", "clk"),
-                   ("ring_in_data[3]", "ring_clk"), ("scan_in[7]", "ring_clk")]
-COMPARED_OUTPUTS = [("out_data[9]", "clk", 5), ("in_ready", "clk", 5), ("ring_out_valid", "ring_clk", 10)]
+# ports whose arcs are compared in each mode: inputs with their capture clock, outputs with their
+# launch clock and load in fF
+COMPARED_INPUTS = {
+    "func": [("in_data[5]", "clk"), ("par_valid", "clk"), ("out_ready", "clk"), ("ring_in_data[3]", "ring_clk")],
+    "shift": [("scan_in[0]", "clk"), ("scan_in[7]", "ring_clk"), ("in_data[5]", "clk"), ("ring_in_data[3]", "ring_clk")],
+}
+COMPARED_OUTPUTS = {
+    "func": [("out_data[9]", "clk", 5), ("in_ready", "clk", 5), ("ring_out_valid", "ring_clk", 10),
+             ("scan_out[7]", "ring_clk", 10)],
+    "shift": [("scan_out[0]", "clk", 10), ("scan_out[7]", "ring_clk", 10), ("out_data[9]", "clk", 5),
+              ("ring_out_valid", "ring_clk", 10)],
+}
+# the clock arc of the kit's clock gates, which OpenSTA turns off when SE is held at 1
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
 SDC_COMMANDS = {
     "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
     "set_clock_latency", "set_clock_transition", "set_propagated_clock", "set_clock_groups",
@@ -310,17 +324,19 @@ def clock_to_output(pin):
     return max(delays) if delays else None
 
 
-def check_liberty(corner, path, order, directions, no_setup, no_hold):
+def check_liberty(mode, corner, path, order, directions, no_setup, no_hold, held):
+    """held: the inputs that the mode's case analysis holds, which must have no arcs."""
+    name = f"liberty_{mode}_{corner}"
     label, voltage, temperature = CORNERS[corner]
     try:
         library = groups(parse_liberty(open(path).read()), "library")[0]
     except (OSError, IndexError) as error:
-        report(f"liberty_{corner}", False, f"cannot read {path}: {error}")
+        report(name, False, f"cannot read {path}: {error}")
         return None
     cells = [cell for cell in groups(library, "cell") if cell["name"] == DESIGN]
     wrong = []
     if not cells:
-        report(f"liberty_{corner}", False, f"{path} has no cell {DESIGN}")
+        report(name, False, f"{path} has no cell {DESIGN}")
         return None
     attrs = library["attrs"]
     if abs(float(attrs.get("nom_voltage", "nan")) - voltage) > 1e-3 or \
@@ -336,52 +352,57 @@ def check_liberty(corner, path, order, directions, no_setup, no_hold):
             wrong.append(f"{clock}: not a clock pin")
     arcs = {"setup": 0, "hold": 0, "output": 0}
     outputs = {}
-    for name in ports:
-        pin = pins.get(name)
+    for port in ports:
+        pin = pins.get(port)
         if not pin:
             continue
         direction = pin["attrs"].get("direction")
-        if directions and name in directions and direction != directions[name].lower():
-            wrong.append(f"{name}: {direction} in the model, {directions[name].lower()} in the netlist")
+        if directions and port in directions and direction != directions[port].lower():
+            wrong.append(f"{port}: {direction} in the model, {directions[port].lower()} in the netlist")
         types = {timing["attrs"].get("timing_type"): timing["attrs"].get("related_pin")
                  for timing in groups(pin, "timing")}
         related = {timing["attrs"].get("related_pin") for timing in groups(pin, "timing")}
         if related - set(CLOCKS) - {None}:
-            wrong.append(f"{name}: arcs from {', '.join(sorted(related - set(CLOCKS) - {None}))}, which is no clock")
-        if name in CLOCKS:
+            wrong.append(f"{port}: arcs from {', '.join(sorted(related - set(CLOCKS) - {None}))}, which is no clock")
+        if port in CLOCKS:
+            continue
+        if port in held:
+            if types:
+                wrong.append(f"{port}: {', '.join(sorted(str(kind) for kind in types))} arcs, "
+                             f"but {mode} holds it by case analysis")
             continue
         if direction == "input":
             for check, kind in (("setup", "setup_rising"), ("hold", "hold_rising")):
                 exempt = no_setup if check == "setup" else no_hold
                 if kind in types:
                     arcs[check] += 1
-                elif not any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt):
-                    wrong.append(f"{name}: no {check} arc")
+                elif not any(fnmatch.fnmatchcase(port, pattern) for pattern in exempt):
+                    wrong.append(f"{port}: no {check} arc")
         elif direction == "output":
             delay = clock_to_output(pin)
             if delay is None:
-                wrong.append(f"{name}: no arc from a clock")
+                wrong.append(f"{port}: no arc from a clock")
             else:
                 arcs["output"] += 1
-                outputs[name] = delay
-    report(f"liberty_{corner}", not wrong,
+                outputs[port] = delay
+    report(name, not wrong,
            f"{len(ports) - len(missing)} of {len(ports)} ports, clocks {' and '.join(CLOCKS)}, "
            f"{arcs['setup']} setup and {arcs['hold']} hold arcs, {arcs['output']} outputs from a clock, "
-           f"{attrs.get('nom_voltage')} V {attrs.get('nom_temperature')} C", wrong)
+           f"{len(held)} inputs held by the mode, {attrs.get('nom_voltage')} V {attrs.get('nom_temperature')} C", wrong)
     return outputs
 
 
-def check_corners(outputs):
+def check_corners(mode, outputs):
     """The fast model must not carry the slow corner's delays."""
     common = sorted(set(outputs["ss"]) & set(outputs["ff"]))
     if not common:
-        report("liberty_corners", False, "no output arc in both models to compare")
+        report(f"liberty_corners_{mode}", False, "no output arc in both models to compare")
         return
     ratios = sorted(outputs["ff"][name] / outputs["ss"][name] for name in common if outputs["ss"][name] > 0)
     slow = [f"{name}: FF {outputs['ff'][name]:.1f} ps, SS {outputs['ss'][name]:.1f} ps" for name in common
             if outputs["ff"][name] >= 0.9 * outputs["ss"][name]]
     median = ratios[len(ratios) // 2]
-    report("liberty_corners", not slow, f"FF clock-to-output is {median:.2f} of SS (median of {len(common)} outputs)"
+    report(f"liberty_corners_{mode}", not slow, f"FF clock-to-output is {median:.2f} of SS (median of {len(common)} outputs)"
            if not slow else f"{len(slow)} FF outputs within 10% of SS, as if the slow corner were loaded", slow)
 
 
@@ -452,6 +473,39 @@ def kit_libraries(directory, corner, sram_libs):
     return files + list(sram_libs)
 
 
+def timer_libraries(arguments, corner, work):
+    """The kit's libraries of a corner, the sequential ones without the condition on the clock
+    gates' clock arc: OpenSTA passes no rising edge through a gate whose SE is held at 1, which
+    leaves every gated register of shift unclocked. Sign-off reads the kit the same way."""
+    folder = os.path.abspath(os.path.join(work, "liberty"))
+    os.makedirs(folder, exist_ok=True)
+    libraries = []
+    for path in kit_libraries(arguments.kit_lib_dir, corner, arguments.sram_lib):
+        if "_SEQ_" not in os.path.basename(path):
+            libraries.append(path)
+            continue
+        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        if GATE_CONDITION not in text:
+            raise RuntimeError(f"{path} has no clock gate arc with {GATE_CONDITION}")
+        with open(copy, "w") as stream:
+            stream.write(text.replace(GATE_CONDITION, ""))
+        libraries.append(copy)
+    return libraries
+
+
+def held_inputs(text):
+    """Ports that set_case_analysis holds, from an SDC as the timer writes it."""
+    held = set()
+    for line in re.sub(r"\\\n", " ", text).splitlines():
+        if line.startswith("set_case_analysis"):
+            for braced, bare in re.findall(r"get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))", line):
+                held.update((braced or bare).split())
+    return held
+
+
 def run_timer(timer, work, name, script):
     path = os.path.abspath(os.path.join(work, f"{name}.tcl"))
     with open(path, "w") as stream:
@@ -470,11 +524,37 @@ def run_timer(timer, work, name, script):
     return output, None
 
 
+def run_timers(arguments, work, scripts):
+    """Runs the sessions side by side, up to --jobs at a time: {name: (output, error)}."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = {name: pool.submit(run_timer, arguments.timer, work, name, script) for name, script in scripts.items()}
+        return {name: future.result() for name, future in futures.items()}
+
+
 def tcl_list(paths):
     return " ".join("{" + path + "}" for path in paths)
 
 
-def check_sdc(path, netlist, arguments, work):
+SETUP_REPORT = """
+with_output_to_variable findings { check_setup -verbose }
+set kind ""
+foreach line [split $findings \\n] {
+  if {[regexp {^Warning: There (?:is|are) \\d+ (.*)\\.$} $line -> kind]} continue
+  if {$kind eq "" || ![regexp {^\\s+(\\S.*)$} $line -> name]} continue
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports -quiet $name] }
+  set starts {}
+  if {$object ne "" && [string match *endpoint* $kind]} {
+    set starts [lmap start [get_fanin -to $object -startpoints_only -flat] { get_full_name $start }]
+  }
+  puts "setup {$kind} {$name} {[lsort -unique $starts]}"
+}
+puts "check_setup read"
+"""
+
+
+def check_sdc(mode, path, netlist, arguments, work):
+    name = f"sdc_{mode}"
     text = open(path).read()
     wrong = []
     commands = re.sub(r"\\\n", " ", text)
@@ -487,26 +567,50 @@ def check_sdc(path, netlist, arguments, work):
         for reference in re.findall(r"(/opt/signoff\S*|\bconstraints/\S+|\bflow/\S+|\bscripts/\S+)", line):
             wrong.append(f"line {number}: names {reference}")
     if wrong:
-        report("sdc", False, f"{path} needs more than the netlist and Liberty", wrong)
+        report(name, False, f"{path} needs more than the netlist and Liberty", wrong)
         return
+    asynchronous = set(arguments.asynchronous)
+    allowed = set()
+    scripts = {}
     for corner in CORNERS:
-        libraries = kit_libraries(arguments.kit_lib_dir, corner, arguments.sram_lib)
-        script = (f"foreach library [list {tcl_list(libraries)}] {{ read_liberty $library }}\n"
-                  f"read_verilog {{{os.path.abspath(netlist)}}}\nlink_design {DESIGN}\n"
-                  f"read_sdc {{{os.path.abspath(path)}}}\n"
-                  "puts \"clocks [llength [all_clocks]]\"\n")
-        output, error = run_timer(arguments.timer, work, f"sdc_{corner}", script)
-        if error:
+        try:
+            libraries = timer_libraries(arguments, corner, work)
+        except (OSError, RuntimeError) as error:
             wrong.append(f"{corner}: {error}")
             continue
+        scripts[f"{name}_{corner}"] = (f"foreach library [list {tcl_list(libraries)}] {{ read_liberty $library }}\n"
+                                       f"read_verilog {{{os.path.abspath(netlist)}}}\nlink_design {DESIGN}\n"
+                                       f"read_sdc {{{os.path.abspath(path)}}}\n"
+                                       "puts \"clocks [llength [all_clocks]]\"\n" + SETUP_REPORT)
+    for session, (output, error) in run_timers(arguments, work, scripts).items():
+        corner = session.rsplit("_", 1)[1]
+        if error:
+            wrong.append(f"{corner}: unresolved, {error}" if "not found" in error else f"{corner}: {error}")
+            continue
         complaints = [line for line in output.splitlines() if re.search(r"(Warning|Error)", line)
-                      and os.path.basename(path) in line]
-        wrong += [f"{corner}: {line}" for line in complaints]
+                      and (os.path.basename(path) in line or "not found" in line)]
+        wrong += [f"{corner}: unresolved, {line}" if "not found" in line else f"{corner}: {line}" for line in complaints]
         clocks = re.search(r"clocks (\d+)", output)
         if not clocks or int(clocks.group(1)) != len(CLOCKS):
             wrong.append(f"{corner}: {clocks.group(1) if clocks else 'no'} clocks, not {len(CLOCKS)}")
-    report("sdc", not wrong, f"read with the netlist and the kit's {' and '.join(label for label, _, _ in CORNERS.values())} "
-           f"Liberty alone, {len(CLOCKS)} clocks" if not wrong else "does not stand alone", wrong)
+        if "check_setup read" not in output:
+            wrong.append(f"{corner}: check_setup did not run")
+        # The asynchronous resets have a bound and no input delay, so the timer lists them and the
+        # synchronizer stages that they alone reach, as sign-off does.
+        for kind, item, starts in re.findall(r"^setup \{(.*)\} \{(.*)\} \{(.*)\}$", output, flags=re.M):
+            starts = set(starts.split())
+            if "input" in kind and "set_input_delay" in kind and item in asynchronous:
+                allowed.add(item)
+            elif "endpoint" in kind and starts and starts <= asynchronous:
+                allowed.add(item)
+            else:
+                wrong.append(f"{corner}: check_setup, {kind}: {item}")
+    resets = sorted(allowed & asynchronous)
+    stages = len(allowed - asynchronous)
+    summary = (f"read with the netlist and the kit's {' and '.join(label for label, _, _ in CORNERS.values())} Liberty "
+               f"alone, {len(CLOCKS)} clocks, check_setup clean but for {len(resets)} asynchronous inputs "
+               f"({', '.join(resets) or 'none'}) and the {stages} synchronizer stages that they alone reach")
+    report(name, not wrong, summary if not wrong else "does not stand alone", wrong)
 
 
 COMPARE_REPORT = """
@@ -525,16 +629,16 @@ foreach {port clock} [list %(outputs)s] {
 """
 
 
-def comparison_constraints(periods):
+def comparison_constraints(mode, periods):
     lines = [f"create_clock -name {clock} -period {periods[clock]} [get_ports {clock}]" for clock in CLOCKS]
     lines.append("set_propagated_clock [all_clocks]")
-    lines += [f"set_input_delay 0 -clock {clock} [get_ports {{{port}}}]" for port, clock in COMPARED_INPUTS]
-    lines += [f"set_output_delay 0 -clock {clock} [get_ports {{{port}}}]" for port, clock, _ in COMPARED_OUTPUTS]
-    lines += [f"set_load {load} [get_ports {{{port}}}]" for port, _, load in COMPARED_OUTPUTS]
+    lines += [f"set_input_delay 0 -clock {clock} [get_ports {{{port}}}]" for port, clock in COMPARED_INPUTS[mode]]
+    lines += [f"set_output_delay 0 -clock {clock} [get_ports {{{port}}}]" for port, clock, _ in COMPARED_OUTPUTS[mode]]
+    lines += [f"set_load {load} [get_ports {{{port}}}]" for port, _, load in COMPARED_OUTPUTS[mode]]
     return "\n".join(lines) + "\n"
 
 
-def read_figures(output, periods):
+def read_figures(mode, output, periods):
     """Setup and hold at an input and the latest and earliest output, in ps from the clock edge at its port."""
     figures = {}
     slack = None
@@ -545,11 +649,11 @@ def read_figures(output, periods):
         match = re.match(r"figure (\S+) (max|min)", line)
         if match:
             port, delay = match.groups()
-            clock = dict([(name, clk) for name, clk in COMPARED_INPUTS] +
-                         [(name, clk) for name, clk, _ in COMPARED_OUTPUTS])[port]
+            clock = dict([(name, clk) for name, clk in COMPARED_INPUTS[mode]] +
+                         [(name, clk) for name, clk, _ in COMPARED_OUTPUTS[mode]])[port]
             if slack is None:
                 figures[(port, delay)] = None
-            elif any(port == name for name, _ in COMPARED_INPUTS):
+            elif any(port == name for name, _ in COMPARED_INPUTS[mode]):
                 figures[(port, delay)] = periods[clock] - slack if delay == "max" else -slack
             else:
                 figures[(port, delay)] = periods[clock] - slack if delay == "max" else slack
@@ -576,61 +680,82 @@ def wrapper_netlist(pins):
             f"\n  {DESIGN} u_block ({connections});\nendmodule\n")
 
 
-def compare_timing(views, arguments, work):
-    text = open(views["sdc"]).read()
-    periods = {clock: float(re.search(rf"create_clock -name {clock} -period (\S+)", text).group(1)) for clock in CLOCKS}
+def compare_timing(mode, views, arguments, work):
+    name = f"arcs_{mode}"
+    text = open(views[f"sdc_{mode}"]).read()
+    clocks = {clock: re.search(rf"create_clock -name {clock} -period (\S+)", text) for clock in CLOCKS}
+    if not all(clocks.values()):
+        report(name, False, f"{views[f'sdc_{mode}']} does not create {' and '.join(CLOCKS)}")
+        return
+    periods = {clock: float(match.group(1)) for clock, match in clocks.items()}
     derates = "\n".join(line for line in text.splitlines() if line.startswith("set_timing_derate"))
     global_derates = "\n".join(line for line in derates.splitlines() if "get_" not in line)
-    with open(os.path.join(work, "compare.sdc"), "w") as stream:
-        stream.write(comparison_constraints(periods))
-    with open(os.path.join(work, "report.tcl"), "w") as stream:
+    cases = "\n".join(line for line in text.splitlines() if line.startswith("set_case_analysis"))
+    folder = os.path.join(work, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "compare.sdc"), "w") as stream:
+        stream.write(comparison_constraints(mode, periods))
+    with open(os.path.join(folder, "report.tcl"), "w") as stream:
         stream.write(COMPARE_REPORT % {
-            "inputs": " ".join(f"{{{port}}} {clock}" for port, clock in COMPARED_INPUTS),
-            "outputs": " ".join(f"{{{port}}} {clock}" for port, clock, _ in COMPARED_OUTPUTS)})
+            "inputs": " ".join(f"{{{port}}} {clock}" for port, clock in COMPARED_INPUTS[mode]),
+            "outputs": " ".join(f"{{{port}}} {clock}" for port, clock, _ in COMPARED_OUTPUTS[mode])})
     rows = []
     wrong = []
+    scripts = {}
     for corner in CORNERS:
-        libraries = kit_libraries(arguments.kit_lib_dir, corner, arguments.sram_lib)
-        # the block, flat, with its parasitics and its own derates
-        block_script = (f"foreach library [list {tcl_list(libraries)}] {{ read_liberty $library }}\n"
-                        f"read_verilog {{{os.path.abspath(views['netlist'])}}}\nlink_design {DESIGN}\n"
-                        f"read_spef {{{os.path.abspath(views['spef'])}}}\n"
-                        f"read_sdc compare.sdc\n{derates}\nsource report.tcl\n")
+        try:
+            libraries = timer_libraries(arguments, corner, work)
+        except (OSError, RuntimeError) as error:
+            wrong.append(f"{corner}: {error}")
+            continue
+        # the block, flat, with its parasitics, its own derates and the mode's case analysis
+        scripts[f"block_{corner}"] = (f"foreach library [list {tcl_list(libraries)}] {{ read_liberty $library }}\n"
+                                      f"read_verilog {{{os.path.abspath(views['netlist'])}}}\nlink_design {DESIGN}\n"
+                                      f"read_spef {{{os.path.abspath(views['spef'])}}}\n"
+                                      f"read_sdc compare.sdc\n{cases}\n{derates}\nsource report.tcl\n")
         # The model sits in an empty top that applies the block's own global derates, as a
         # chip would: its clock-to-output arcs are nominal, while its setup and hold checks
         # already hold the derates and take none at the top.
-        model = os.path.abspath(views[f"liberty_{corner}"])
-        pins = liberty_pins([cell for cell in groups(groups(parse_liberty(open(model).read()), "library")[0], "cell")
-                             if cell["name"] == DESIGN][0])
-        with open(os.path.join(work, "top.v"), "w") as stream:
-            stream.write(wrapper_netlist(pins))
-        model_script = (f"read_liberty {{{model}}}\nread_verilog top.v\nlink_design top\n"
-                        f"read_sdc compare.sdc\n{global_derates}\nsource report.tcl\n")
+        model = os.path.abspath(views[f"liberty_{mode}_{corner}"])
+        cells = [cell for library in groups(parse_liberty(open(model).read()), "library")
+                 for cell in groups(library, "cell") if cell["name"] == DESIGN]
+        if not cells:
+            wrong.append(f"{corner}: {model} has no cell {DESIGN}")
+            continue
+        with open(os.path.join(folder, f"top_{corner}.v"), "w") as stream:
+            stream.write(wrapper_netlist(liberty_pins(cells[0])))
+        scripts[f"view_{corner}"] = (f"read_liberty {{{model}}}\nread_verilog top_{corner}.v\nlink_design top\n"
+                                     f"read_sdc compare.sdc\n{global_derates}\nsource report.tcl\n")
+    sessions = run_timers(arguments, folder, scripts)
+    for corner in CORNERS:
         results = {}
-        for kind, script in (("block", block_script), ("view", model_script)):
-            output, error = run_timer(arguments.timer, work, f"compare_{kind}_{corner}", script)
+        for kind in ("block", "view"):
+            if f"{kind}_{corner}" not in sessions:
+                continue
+            output, error = sessions[f"{kind}_{corner}"]
             if error:
                 wrong.append(f"{corner} {kind}: {error}")
-                break
+                continue
             results[kind] = {key: None if value is None else round(value, 2)
-                             for key, value in read_figures(output, periods).items()}
+                             for key, value in read_figures(mode, output, periods).items()}
         if len(results) < 2:
             continue
         for key in results["block"]:
             port, delay = key
             block, view = results["block"][key], results["view"].get(key)
-            kind = ("setup" if delay == "max" else "hold") if any(port == name for name, _ in COMPARED_INPUTS) \
+            kind = ("setup" if delay == "max" else "hold") if any(port == name for name, _ in COMPARED_INPUTS[mode]) \
                 else ("latest output" if delay == "max" else "earliest output")
             rows.append((port, kind, corner, view, block))
             if block is None or view is None or abs(view - block) > ARC_TOLERANCE:
-                wrong.append(f"{port} {kind} {corner}: view {view}, block {block}")
-    print("  port             figure           corner    view ps   block ps  difference")
+                wrong.append(f"{port} {kind} {mode} {corner}: view {view}, block {block}")
+    print(f"  port             figure           mode   corner    view ps   block ps  difference")
     for port, kind, corner, view, block in rows:
         figures = [f"{value:10.2f}" if value is not None else f"{'-':>10}" for value in (view, block)]
         difference = f"{view - block:+10.2f}" if view is not None and block is not None else f"{'-':>10}"
-        print(f"  {port:<16} {kind:<16} {corner:<6} {figures[0]} {figures[1]}  {difference}")
-    report("arcs", not wrong and bool(rows), f"{len(rows)} figures of the models within {ARC_TOLERANCE:g} ps "
-           f"of the block's own timing" if not wrong and rows else "models differ from the block's timing", wrong)
+        print(f"  {port:<16} {kind:<16} {mode:<6} {corner:<6} {figures[0]} {figures[1]}  {difference}")
+    report(name, not wrong and bool(rows), f"{len(rows)} figures of the {mode} models within {ARC_TOLERANCE:g} ps "
+           f"of the block's own timing in {mode}" if not wrong and rows else f"{mode} models differ from the block's timing",
+           wrong)
 
 
 # layout
@@ -677,10 +802,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--views")
-    for name in ("lef", "netlist", "spef", "sdc", "pins", "gds"):
+    for name in ("lef", "netlist", "spef", "pins", "gds"):
         parser.add_argument(f"--{name}")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--liberty", nargs="+", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--liberty", nargs="+", default=[], metavar="MODE_CORNER=FILE")
+    parser.add_argument("--sdc", nargs="+", default=[], metavar="MODE=FILE")
+    parser.add_argument("--asynchronous", nargs="*", default=[], metavar="PORT",
+                        help="inputs without input delay, whose synchronizer stages check_setup may list")
     parser.add_argument("--kit-lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
     parser.add_argument("--sram-lib", nargs="*", default=[])
     parser.add_argument("--no-setup", nargs="*", default=[], metavar="PORT")
@@ -690,20 +818,29 @@ def main():
     parser.add_argument("--allow-empty", nargs="*", default=[], metavar="CELL")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--compare", action="store_true")
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions side by side")
     parser.add_argument("--work")
     arguments = parser.parse_args()
 
     views = {}
     if arguments.views:
-        for name, suffix in (("lef", ".lef"), ("netlist", ".v"), ("spef", ".spef"), ("sdc", ".sdc"),
-                             ("pins", "_pins.txt"), ("gds", ".gds"), ("liberty_ss", "_ss.lib"), ("liberty_ff", "_ff.lib")):
+        for name, suffix in (("lef", ".lef"), ("netlist", ".v"), ("spef", ".spef"), ("pins", "_pins.txt"), ("gds", ".gds")):
             views[name] = os.path.join(arguments.views, DESIGN + suffix)
-    for name in ("lef", "netlist", "spef", "sdc", "pins", "gds"):
+        for mode in MODES:
+            views[f"sdc_{mode}"] = os.path.join(arguments.views, f"{DESIGN}_{mode}.sdc")
+            for corner in CORNERS:
+                views[f"liberty_{mode}_{corner}"] = os.path.join(arguments.views, f"{DESIGN}_{mode}_{corner}.lib")
+    for name in ("lef", "netlist", "spef", "pins", "gds"):
         if getattr(arguments, name):
             views[name] = getattr(arguments, name)
-    for item in arguments.liberty:
-        corner, _, path = item.partition("=")
-        views[f"liberty_{corner}"] = path
+    for kind, items in (("sdc", arguments.sdc), ("liberty", arguments.liberty)):
+        for item in items:
+            key, _, path = item.partition("=")
+            if kind == "sdc" and key not in MODES or kind == "liberty" and \
+                    key not in [f"{mode}_{corner}" for mode in MODES for corner in CORNERS]:
+                report("files", False, f"--{kind} {item}: no such mode or corner")
+                continue
+            views[f"{kind}_{key}"] = path
     missing = [path for path in views.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     for path in missing:
         report("files", False, f"{path} is missing or empty")
@@ -713,7 +850,7 @@ def main():
 
     work = arguments.work or tempfile.mkdtemp(prefix="check_views_")
     os.makedirs(work, exist_ok=True)
-    if shutil.which(arguments.timer) is None and ("sdc" in views or arguments.compare):
+    if shutil.which(arguments.timer) is None and (any(name.startswith("sdc") for name in views) or arguments.compare):
         report("timer", False, f"{arguments.timer} is not on the path")
 
     order = read_pin_order(arguments.pin_order)
@@ -730,25 +867,35 @@ def main():
     if "lef" in views:
         check_lef(views["lef"], order, directions, arguments.def_path)
         lef_size = read_lef(views["lef"])["size"]
-    outputs = {}
-    for corner in CORNERS:
-        if f"liberty_{corner}" in views:
-            outputs[corner] = check_liberty(corner, views[f"liberty_{corner}"], order, directions,
-                                            arguments.no_setup, arguments.no_hold)
-    if outputs.get("ss") and outputs.get("ff"):
-        check_corners(outputs)
+    for mode in MODES:
+        held = held_inputs(open(views[f"sdc_{mode}"]).read()) if f"sdc_{mode}" in views else set()
+        outputs = {}
+        for corner in CORNERS:
+            if f"liberty_{mode}_{corner}" in views:
+                outputs[corner] = check_liberty(mode, corner, views[f"liberty_{mode}_{corner}"], order, directions,
+                                                arguments.no_setup, arguments.no_hold, held)
+        if outputs.get("ss") and outputs.get("ff"):
+            check_corners(mode, outputs)
     if "spef" in views:
         check_spef(views["spef"], order)
-    if "sdc" in views and "netlist" in views and shutil.which(arguments.timer):
-        check_sdc(views["sdc"], views["netlist"], arguments, work)
+    for mode in MODES:
+        if f"sdc_{mode}" in views and "netlist" in views and shutil.which(arguments.timer):
+            check_sdc(mode, views[f"sdc_{mode}"], views["netlist"], arguments, work)
     if "gds" in views:
         check_gds(views["gds"], lef_size, arguments.allow_empty)
     if arguments.compare:
-        needed = {"sdc", "netlist", "spef", "liberty_ss", "liberty_ff"}
-        if needed <= set(views) and shutil.which(arguments.timer):
-            compare_timing(views, arguments, work)
-        else:
-            report("arcs", False, f"needs {', '.join(sorted(needed - set(views)))} and {arguments.timer}")
+        compared = 0
+        for mode in MODES:
+            needed = {f"sdc_{mode}", "netlist", "spef"} | {f"liberty_{mode}_{corner}" for corner in CORNERS}
+            if not needed & set(views) - {"netlist", "spef"}:
+                continue
+            compared += 1
+            if needed <= set(views) and shutil.which(arguments.timer):
+                compare_timing(mode, views, arguments, work)
+            else:
+                report(f"arcs_{mode}", False, f"needs {', '.join(sorted(needed - set(views)))} and {arguments.timer}")
+        if not compared:
+            report("arcs", False, "no mode has constraints or models to compare")
 
     print(f"{'FAIL' if failures else 'PASS'} views: {len(failures)} checks failed"
           + (f" ({', '.join(failures)})" if failures else ""))
