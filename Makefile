@@ -58,7 +58,7 @@ $(BUILD)/2_4_pdn.odb $(BUILD)/2_4_pdn.def &: $(BUILD)/pdn.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/pdn.tcl,$(BUILD)/2_4_pdn.log)
 
 # placement
-$(BUILD)/place.sum: $(BUILD)/2_4_pdn.odb flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(LAYOUT_COMMON) FORCE
+$(BUILD)/place.sum: $(BUILD)/2_4_pdn.odb flow/place.tcl flow/port_registers.tcl $(wildcard flow/scan_stitch.tcl) $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sum
@@ -106,4 +106,4 @@ signoff: final gds views
 	signoff run signoff/ilf.toml $(SIGNOFF_FLAGS) --out build/signoff/ilf
 	$(MAKE) equiv scan-sim check-floorplan check-views check-reset-x check-slvt check-gated
 	$(MAKE) -j 3 check-power-runs
-	$(MAKE) check-power-ratio power-breakdown
+	$(MAKE) check-power-ratio power-breakdown port-timing

@@ -89,9 +89,10 @@ shift, where the 10 ns clock leaves them ample time. Inputs are driven by a
 ``BUFx2_ASAP7_75t_R``. The stream outputs carry 5 fF, and the ring and scan
 outputs 10 fF.
 
-Every input of a wide interface lands in a register at the west edge, and
-``in_ready``, ``par_ready``, ``out_valid`` and ``out_data`` come straight from
-flip-flops. The exception is ``out_ready``, which drives the load enables of
+Every input of a wide interface lands in a register, and ``in_ready``,
+``par_ready``, ``out_valid`` and ``out_data`` come straight from flip-flops.
+Each port that reaches exactly one register has it placed beside its pin at
+the west edge (see Port registers below). The exception is ``out_ready``, which drives the load enables of
 the output register and the FIFO directly, because a registered ready would
 repeat or drop a beat (design review R2). It has 346.67 ps to reach the enable
 pins of those clock gates and flip-flops. A registered copy of it returns the
@@ -118,6 +119,54 @@ mean arrival of its clock, through the sign-off command's SDC procedures that
 therefore does not count against a budget. Before the tree is built the
 clocks are ideal and the reference is the clock port. The constraints are read again after the
 tree is built so that the reference follows it.
+
+Port registers
+==============
+
+A port register is a register at the far end of a stream port's path. There
+are 183, of which 164 are the only register that their port reaches. After
+the first global placement the placement stage puts each of the 164 one
+micron inside the core beside its pin, and holds it there until global
+placement is done. The wide buses then reach their registers over a few
+microns instead of 70 to 150 um, and their paths no longer move with the
+placement.
+
+Sign-off counts the input and output budgets from a reference register whose
+clock arrival is nearest the mean, and holds every port register within 5% of
+the period (33.3 ps) of the mean at every corner. For an input with a minimum
+delay of 0, hold at the port register is met at FF when::
+
+    d_min >= (L_reg,late - L_ref,early) + u_hold + t_hold
+
+where the clock terms are the late arrival at the port register and the early
+arrival at the reference register. A referenced input delay gets no
+reconvergence credit, so with both registers at the mean their early and late
+arrivals lie about 33 ps apart at FF (the 5% derates on 195 ps of latency,
+and the spread of the input slews). With the 8 ps hold uncertainty and about
+2 ps of hold time, a register at the mean needs about 43 ps of minimum delay,
+and the input buffer and a short wire give 11 to 20 ps. An input register
+needs no padding only when it is clocked 25 to 30 ps ahead of the mean at FF.
+The tree builds an offset at FF of only 0.4 to 0.75 times the one at SS
+(r15), so such a register would lie 35 to 70 ps ahead at SS, past sign-off's
+bound. Hold padding on the input ports therefore cannot be removed within
+the bound.
+
+The tree is asked for the registers that the inputs reach 16 ps ahead of the
+mean, which places them 8 to 21 ps ahead at SS and within 7 ps of the mean at
+FF. The output registers are not offset, because an early launch needs
+padding on their short paths to the pins at FF (129 hold buffers on
+``out_data`` in the first trial of r15). ``make port-timing`` reports each
+stream's registers against the mean at SS, TT and FF, their distance to the
+pins, the hold buffers on their paths and the worst slack at their ports.
+Sign-off checks the port skew on every run.
+
+Clock gates whose enables come straight from a stream input (``in_valid``
+and ``out_ready`` into the window's read gates and the output FIFO's gates,
+45 in all) see the clock 100 to 140 ps ahead of the mean. They take the LVT
+clock gate, whose setup at SS is 42 ps against 60 ps for the RVT gate that
+synthesis infers. With the RVT gate these were the worst input paths of most
+trials of r15, down to -7.4 ps.
+
 
 Lane pipeline
 =============

@@ -18,7 +18,7 @@ VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef .v .spef _pins.txt) \
 views: $(VIEWS)
 
 # clock tree
-$(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl flow/port_registers.tcl $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum

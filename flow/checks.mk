@@ -154,3 +154,15 @@ check-views-case:
 	! $(VIEW_CHECK) --pin-order $(VIEW_CASES)/views_gds_bad/pin_order.txt --gds $(VIEW_CASES)/views_gds_bad/ilf.gds \
 	  --allow-empty 'fakeram*' > $(CHECKS)/views_gds_bad.txt
 	grep -q "^  DFFHQNx1_ASAP7_75t_R: empty cell" $(CHECKS)/views_gds_bad.txt
+
+# stream port registers against the mean arrival, a corner a session
+.PHONY: port-timing
+PORT_CORNERS := ss tt ff
+
+port-timing: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	mkdir -p $(CHECKS)
+	for corner in $(PORT_CORNERS); do \
+	  PORT_CORNER=$$corner PORT_REPORT=$(CHECKS)/port_timing_$$corner.tsv ILF_BUILD=$(BUILD) \
+	    $(call run_layout,scripts/port_timing.tcl,$(CHECKS)/port_timing_$$corner.log) || exit 1; \
+	  grep "^ports " $(CHECKS)/port_timing_$$corner.log; \
+	done

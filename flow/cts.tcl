@@ -35,13 +35,32 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] SRAM clock pins held off the tree"
 
+# The input streams' budgets count from the mean arrival, and at FF their
+# paths need the clock of their registers ahead of it to meet hold without
+# padding, so the tree builds the registers that the inputs reach early,
+# within the port skew that sign-off allows at every corner (see the clocking
+# notes). The output registers stay at the mean, because an early launch would
+# need padding on their short paths to the pins.
+source flow/port_registers.tcl
+set port_clock_pins {}
+foreach pair [port_registers] {
+  lassign $pair port register
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    lappend port_clock_pins $register/CLK
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set_clock_latency $port_register_latency [get_pins $port_clock_pins]
+puts "clock tree: [llength $port_clock_pins] input port registers asked for $port_register_latency ps against the tree"
+
 # register tree
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  -latency_as_skew
 
 # returns the nets below a net, through clock buffers alone, that reach registers
 proc clock_leaf_nets {net} {
