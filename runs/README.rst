@@ -175,3 +175,14 @@ stage did not produce the figure.
      - 92,490
      - 17,652
      - r14_release_run.rst
+   * - r15
+     - 507c245 with trials, then 2cf8550
+     - final layouts of ten trials of the port registers, slack and electrical checks on the committed one
+     - +14.2
+     - 0
+     - +10.0
+     - -
+     - 0 router
+     - 93,772
+     - -
+     - r15_port_registers.rst
