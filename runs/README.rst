@@ -7,6 +7,9 @@ ps at SS 0.63 V 100 C with 5% OCV and 20 ps setup uncertainty, hold at SS and
 FF. Area is the standard-cell area in um2, macros aside. A dash means that the
 stage did not produce the figure.
 
+Releases are named by commit: release 1.0 is commit 507c245, whose build
+inputs r13 signed off and r14 judged with the release bars.
+
 .. list-table::
    :header-rows: 1
 
