@@ -89,7 +89,7 @@ test:
 	signoff run signoff/ilf.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case
-	$(MAKE) check-reset-x check-slvt check-gated check-cases
+	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-cases
 
 # layout picture for the README, coloured by unit
 LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \

@@ -291,6 +291,31 @@ its own bottom rows, so reads and writes never meet on one address. The
 above-left neighbours come from a copy that the CTU to the left saved when it
 read its own words.
 
+Each CTU makes the accesses below to SRAM ``c / 12`` of each bank, where ``c``
+is the CTU column of its parameter word and ``b`` is ``20 * (c mod 12)``. Each
+word is accessed once, in ascending order, and the reads come before the
+writes.
+
+======= =========================== ====================================================
+access  words, in each bank         when
+======= =========================== ====================================================
+read    ``b`` to ``b + 19``         after the CTU's parameter word is taken and the writes
+                                    of the CTU before it are made, and before its beat
+                                    (1, 62) is accepted, except with the first-row flag,
+                                    where there is no read
+write   ``b`` to ``b + 19``         luma while group row ``h - 1`` is accepted, chroma
+                                    while rows ``h - 2`` and ``h - 1`` are, the last word
+                                    within 8 cycles of the final beat
+======= =========================== ====================================================
+
+A CTU of the last CTU row writes its words like any other. The other eight
+SRAMs see no access during the CTU, and no SRAM is accessed between the last
+write of one CTU and the first access of the next. A core reset stops the
+accesses of the CTU in flight, whose last access can come at the rising edge
+after the one at which the reset takes effect, so that CTU makes only the first
+accesses of its list. After that no SRAM is accessed until the first CTU whose
+parameter word is taken after the reset.
+
 The CC-SAO offset tables are six 256x32 single-port SRAMs: four copies of the
 luma table, so that every luma lane reads one each cycle, and one each for Cb
 and Cr. The four luma copies are written together.

@@ -46,6 +46,10 @@ the three streams and the ring, and in each run it checks that:
   was high from the acceptance of its completing beat until the beat was
   shown, stalls or not, and a beat is taken only while at most 12 windows are
   accepted and not yet transferred
+- where its probes are bound, no filter or neighbour set that the CTU
+  disables has its clock gate open, and every access of a line-buffer SRAM is
+  one that the specification gives to the CTU in progress (see Gate and
+  line-buffer rules)
 - the run ends before the testbench's watchdog
 
 The column_59 and stalls runs put flat blocks with small steps across CTU
@@ -206,6 +210,105 @@ whenever the next input beat is in the last group row of a CTU or in the first
 ten-cycle latency limit, and ``ctu_cycles`` must stay at 4,300 or below in spite
 of the stalls.
 
+Gate and line-buffer rules
+--------------------------
+
+Two rules concern what no port shows, the clock gates of the lanes and the
+accesses of the line-buffer SRAMs. The probes in ``tb/ilf_tb_probes.sv`` are
+bound into the RTL of ``ilf`` and sample both at each rising ``clk`` edge. The
+expectation comes from the parameter words that the testbench sends and from
+the registers as the model holds them when the picture starts, never from the
+RTL's own decode.
+
+The gate rule is that of Clocking (Clock gating). For each CTU and component,
+the bilateral filter is disabled when its enable is clear or its strength is 0,
+SAO when its enable is clear or the selected set has type 0 or 3, and CC-SAO
+when its enable is clear. A pair is disabled unless the bilateral filter is
+enabled, the SAO set is of edge type with that class, or CC-SAO is enabled
+with that direction, and the outer taps are disabled unless the bilateral
+filter is enabled. In every lane the gate of each disabled filter and set must
+stay closed from the second rising edge after the CTU's beat (1, 0) is
+accepted, when the lanes hold its context, until the next CTU's beat (1, 0) is
+accepted or a core reset takes effect. The lanes hold no CTU from a core reset
+until the context of the next CTU (Specification, Resets), so all eight gates
+of every lane must stay closed then. A gate that is unknown counts as open.
+
+The line-buffer rule is that of the Specification (Memories). Each access at
+the pins of each of the ten SRAMs must be the next one that the rule gives its
+bank, for the parameter words in the order that the core accepted them. A
+CTU's reads must be complete when its beat (1, 62) is accepted, and eight
+cycles after its final beat it must have made all its accesses, 40 or 80.
+Every expected access is cleared one cycle after a core reset takes effect, so
+no access may follow it until the core accepts a parameter word.
+
+Both rules act in all twelve runs. Over them the lanes saw 348 CTU contexts
+by component with the bilateral filter disabled by its enable and 308 with it
+enabled at strength 0, 257 with SAO disabled by its enable and 319 with an SAO
+set of type 0 or 3, and 352 with CC-SAO disabled. The pictures that
+core_reset and both_resets send after a reset, with every register at 0, give
+most of the contexts at strength 0 and of type 0. The line buffer saw 4,040
+reads and 13,416 writes, which matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - build
+     - simulator
+     - gate and line-buffer rules
+   * - sign-off's bench on the RTL
+     - Verilator
+     - not checked, no probes
+   * - sign-off's runs on the synthesized and final netlists
+     - Verilator
+     - not checked, no probes
+   * - sign-off's coverage and mutants
+     - Verilator
+     - not checked, no probes
+   * - ``check-bench-rules``, on the RTL
+     - the team's simulator
+     - checked in all twelve runs
+
+Sign-off's design check counts every place where its testbench reaches inside
+the design, and its netlists and mutated copies are flat, so the probes stay
+in a file of their own that only ``check-bench-rules`` compiles. Without them
+a run prints ``gate and line-buffer rules not checked: no probes in this
+build`` and its other checks act as before. ``check-bench-rules`` passes
+``+bench_rules``, with which a build without the probes fails. It fails a run
+that does not end in ``BENCH PASS`` with the summary lines of both rules, and
+the whole when no run sends one of the five kinds of disabled filter above or
+reads the line buffer. A failure prints one of these messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - rule
+     - message
+   * - gate
+     - ``gate rule: lane L (component M) G gate open for picture P CTU (R, C),
+       which disables it``, where G is ``bilateral``, ``SAO``, ``CC-SAO``,
+       ``pair K set`` or ``outer-tap set``, and ``unknown`` may stand for
+       ``open``
+   * - gate
+     - ``gate rule: lane L (component M) G gate open after a core reset, before
+       the next CTU``, or ``after the power-on reset, before any CTU``
+   * - line buffer
+     - ``line-buffer rule: luma SRAM K read of word W, where no CTU has an
+       access due``, with ``chroma`` and ``write`` alike, and ``and no word
+       was taken since the reset`` added where that holds
+   * - line buffer
+     - ``line-buffer rule: luma SRAM K read of word W, where the next access
+       due is a write of SRAM J word V``
+   * - line buffer
+     - ``line-buffer rule: picture P CTU (R, C) made N of its T SRAM accesses``
+   * - line buffer
+     - ``line-buffer rule: picture P CTU (R, C) took beat (1, 62) with N of
+       its reads not made``
+   * - line buffer
+     - ``line-buffer rule: luma SRAM K with select S, write E, address A``, for
+       an unknown pin
+
 Figures
 =======
 
@@ -280,10 +383,19 @@ fails.
      - ``check-gated``
      - ``gated_share_low``
      - on the netlists built
+   * - gate and line-buffer rules
+     - ``scripts/check_bench_rules.py``
+     - ``check-bench-rules``
+     - ``mutant_bif_strength``, ``mutant_reader_running``,
+       ``mutant_context_gate``
+     - on the RTL
 
 Each failing case has a make target of its own (``check-floorplan-case``,
-``scan-sim-case`` and ``check-cases`` for the other four), which passes only
-when the script fails on the case with the expected message. The SLVT and
+``scan-sim-case`` and ``check-cases`` for the other five), which passes only
+when the script fails on the case with the expected message. A case of the
+bench rules is a patch that puts one surviving mutant into a copy of the RTL.
+``check-bench-rules-case`` runs core_reset on the unpatched RTL, which must
+pass, and on each patched copy, which must fail with its rule's message. The SLVT and
 gated shares are taken on the synthesized netlist and, once it exists, on the
 final netlist. The power ratios need three sign-off power runs on the routed
 design (``check-power-runs``), one on each of the workload, idle and SAO-only
@@ -393,56 +505,63 @@ passed, and every project check passed after it. Its figures:
    * - idle and SAO-only power shares
      - 9.78% and 44.86%
 
-Five mutants survive. Three were worked through on the RTL, applied there by
-hand as the report describes them, and left every run passing. They change no
-port at the specified clocks, so no test can catch them:
+Five mutants survive sign-off's mutant check. None of them changes a port at
+the specified clocks, and sign-off builds the testbench without the probes of
+the gate and line-buffer rules (see Gate and line-buffer rules). Three of them
+break one of those rules and fail the core_reset run of ``check-bench-rules``,
+each with a case of its own in ``tests/cases/``:
 
-- the lane's context gate left shut during reset (``ilf_lane``): the context
-  registers are loaded at beat (1, 0) of every CTU before any window reads
-  them
+- the test for a bilateral strength of 0 held true in a lane's context
+  (``ilf_lane``, line 69). A lane with the bilateral enable set and strength 0
+  then runs its bilateral filter and loads every neighbour set. The offset is
+  still 0, because the filter's product with a zero strength is the rounding
+  constant 16 alone, which the shift by 5 takes to 0, but the gate rule finds
+  the bilateral gate and the neighbour sets open (``mutant_bif_strength``).
+  This mutant came with the window unit's change (run r10). The column-buffer
+  survivor of r08 is no longer drawn, because that change rewrote its line.
+- the running flag of the luma line-buffer reader held at 1 in the branch
+  where no item leaves (``ilf_linebuf_reader``, line 116). After the power-on
+  reset and after every core reset the reader reads one line of the words that
+  the last fill left, which the line-buffer rule fails at the first read
+  (``mutant_reader_running``). No output changes, because the line is over
+  within about 100 cycles of the reset, long before a picture can start, and
+  the rows above that it writes are read only by a CTU without the first-row
+  flag, after its own fill has written all 64 entries.
+- the lane's context gate left shut during reset (``ilf_lane``, line 45). The
+  context registers then keep the filters of the last CTU through a core reset,
+  and the gate rule finds their gates open between the reset and the next
+  CTU's context, or unknown after the power-on reset in a four-state simulator
+  (``mutant_context_gate``). No output changes, because the context registers
+  are loaded at beat (1, 0) of every CTU before any window reads them.
+
+The patches put each mutant into every instance of its module, where sign-off's
+draw has it in one (lanes 2 and 0, and the luma reader).
+
+The other two stay as survivors that change no output, and neither rule
+reaches them:
+
 - the acknowledge synchronizer's output held at 1 (``ilf_sync`` in the ring
   node): the node loads the answer and drops its request one ring cycle after
   raising it, and by then the core, 15 times faster, has decided the request
   and holds its status
-- the test for a bilateral strength of 0 held true in a lane's context
-  (``ilf_lane``, line 69): a lane with the bilateral enable set and strength 0
-  then runs its bilateral filter and loads every neighbour set, but the
-  filter's product with a zero strength is the rounding constant 16 alone,
-  which the shift by 5 takes to an offset of 0, so only the power changes.
-  This mutant came with the window unit's change (run r10). The column-buffer
-  survivor of r08 is no longer drawn, because that change rewrote its line
+- the constant 63 of the luma line-buffer reader (``ilf_linebuf_reader``, line
+  118). Read as a change of the count of 63, as the report's wording suggests,
+  it would stop the stream and the bench would catch it. The mutated netlist of
+  r08 instead inverts the 0 that the running flag takes at the 64th item, so
+  the flag stays set after a line ends. At that point the reader has issued its
+  20 words and holds no data, because 64 items of 40 bits take exactly 20 words
+  of 128 bits, and no start comes while a word is in flight (the next parameter
+  word is taken only after the final beat of the CTU, which waits for the
+  fill). With the flag set it makes no request, so no SRAM access, and gives no
+  item until the next start or reset, which set the flag alike in both. The
+  reader's early done changes nothing, because a CTU of the first row has its
+  fill done at once and any other CTU starts the reader, which clears it
 
-The other two act on the running flag of the luma line-buffer reader
-(``ilf_linebuf_reader``, lines 116 and 118) and leave its end count alone.
-Read as a change of the item condition or of the count of 63, as the report's
-wording suggests, both stop the stream and the bench catches them. The
-mutated netlist of r08 changes something else. Mutant 30 holds the flag's
-next value at 1 in the branch where no item leaves, and mutant 94 inverts the
-0 that the flag takes at the 64th item. So mutant 30 sets the flag again in
-the cycle after a line ends and in the first cycle after a core reset, and
-mutant 94 keeps it set after a line ends. Neither can change a port:
-
-- at the end of a line the reader has issued its 20 words and holds no data,
-  because 64 items of 40 bits take exactly 20 words of 128 bits, and no start
-  comes while a word is in flight (the next parameter word is taken only
-  after the final beat of the CTU, which waits for the fill). With the flag
-  set it makes no request and gives no item until the next start or reset,
-  which set the flag alike in both
-- after a core reset mutant 30 reads one line at the SRAM and words of the
-  last fill, which the reset leaves in place, and writes its 64 items to the
-  rows above. Reads change no SRAM, and the line is over within about 100
-  cycles of the reset, long before a picture can start. The rows above are read only by a CTU
-  without the first-row flag, after its own fill has written all 64 entries,
-  and the above-left corner is used only by a CTU without either flag, which
-  takes it from the fill of the CTU to its left. The reader's early done
-  changes nothing, because a CTU of the first row has its fill done at once
-  and any other CTU starts the reader, which clears it
-
-A copy of the RTL with both mutants applied as the netlist has them passed
-every run. Counters in that copy showed the line read after each core reset,
-the flag set after each line with no request, item or data left, and no
-entry of that line read by a CTU below the first row. No test can catch
-either mutant, so both stay as survivors that change no output.
+A copy of the RTL with both reader mutants applied as the r08 netlist has them
+passed every run of the testbench without its probes. Counters in that copy
+showed the line read after each core reset, the flag set after each line with
+no request, item or data left, and no entry of that line read by a CTU below
+the first row.
 
 Resets and scan
 ---------------

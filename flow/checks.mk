@@ -6,8 +6,8 @@ CHECK_SRAM_MODELS := sim/fakeram_256x128.v sim/fakeram7_256x32.v
 CHECK_NETLISTS = $(BUILD)/1_synth.v $(wildcard $(BUILD)/6_final.v)
 RESET_X_NETLIST ?= $(BUILD)/1_synth.v
 
-.PHONY: check-reset-x check-slvt check-gated check-power-ratio check-power-runs \
-  check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-cases
+.PHONY: check-reset-x check-slvt check-gated check-power-ratio check-power-runs check-bench-rules \
+  check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-bench-rules-case check-cases
 
 # no control output unknown after reset
 check-reset-x: $(RESET_X_NETLIST)
@@ -26,6 +26,32 @@ check-reset-x-case:
 	  --work $(CHECKS)/reset_x_case_netlist --netlist tests/cases/reset_x_unknown/netlist.v > $(CHECKS)/reset_x_case_netlist.txt
 	grep -q "^FAIL reset_x in_ready: [1-9][0-9]* of [1-9][0-9]* samples unknown" $(CHECKS)/reset_x_case_netlist.txt
 	grep -q "^PASS reset_x par_ready: 0 of" $(CHECKS)/reset_x_case_netlist.txt
+
+# gate and line-buffer rules, on the RTL with the testbench's probes bound
+BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)"
+BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate
+BENCH_RULE_RUN := test=core_reset,seed=3
+
+check-bench-rules:
+	$(BENCH_RULES) --work $(CHECKS)/bench_rules
+
+# each case is the RTL with one mutant patched in, and must fail the run that
+# the unpatched RTL passes
+check-bench-rules-case:
+	mkdir -p $(CHECKS)
+	$(BENCH_RULES) --work $(CHECKS)/bench_rules_clean --runs $(BENCH_RULE_RUN) > $(CHECKS)/bench_rules_clean.txt
+	for case in $(BENCH_RULE_CASES); do \
+	  rm -rf $(CHECKS)/$$case && mkdir -p $(CHECKS)/$$case && cp -r rtl $(CHECKS)/$$case/ || exit 1; \
+	  patch -s -p1 -d $(CHECKS)/$$case < tests/cases/$$case/$$(ls tests/cases/$$case) || exit 1; \
+	  ! $(BENCH_RULES) --work $(CHECKS)/$$case/work --rtl $(CHECKS)/$$case/rtl --runs $(BENCH_RULE_RUN) \
+	    > $(CHECKS)/$$case.txt || exit 1; \
+	done
+	grep -q "^  BENCH FAIL .*: gate rule: lane [0-3] (component 0) bilateral gate open for picture [0-9]* CTU" \
+	  $(CHECKS)/mutant_bif_strength.txt
+	grep -q "^  BENCH FAIL .*: line-buffer rule: luma SRAM [0-4] read of word [0-9]*, where no CTU has an access due" \
+	  $(CHECKS)/mutant_reader_running.txt
+	grep -Eq "^  BENCH FAIL .*: gate rule: lane 0 \(component 0\) bilateral gate (open|unknown) after" \
+	  $(CHECKS)/mutant_context_gate.txt
 
 # cell mix and clock gating of the netlists
 check-slvt: $(BUILD)/1_synth.v
@@ -92,7 +118,8 @@ check-power-ratio-case:
 	  > $(CHECKS)/power_ratio_swapped.txt
 	grep -q "not on test=idle" $(CHECKS)/power_ratio_swapped.txt
 
-check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case
+check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case \
+  check-bench-rules-case
 
 # hand-off views, opened as the chip's integration opens them
 VIEW_CHECK := python3 scripts/check_views.py --sram-lib $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeram7_256x32.lib

@@ -116,6 +116,10 @@ package ilf_model_pkg;
       return commit_flag;
     endfunction
 
+    function logic [63:0] ctu_word();
+      return word;
+    endfunction
+
     function int errors();
       return message_count;
     endfunction

@@ -181,7 +181,8 @@ module ilf_tb;
     EVENT_BEAT,
     EVENT_OUTPUT,
     EVENT_RESET_ON,
-    EVENT_RESET_OFF
+    EVENT_RESET_OFF,
+    EVENT_GATES
   } event_kind_t;
 
   typedef struct {
@@ -335,6 +336,8 @@ module ilf_tb;
   int ring_reset_length = 0;
   int ring_resets_ended = 0;
 
+  `include "ilf_tb_rules.svh"
+
   // output order
   function automatic void window_of(position_t input_position, int rank, output int row, output int col);
     int h = input_position.h;
@@ -424,10 +427,13 @@ module ilf_tb;
         beat_stalls[beats_pushed] = item.stalls;
         beat_after_stall[beats_pushed] = item.after_stall;
         beats_pushed++;
+        if (rules_on && item.position.r == 1 && item.position.c == 0) set_gate_rule(item.position);
         model.push_beat(item.data[59:0]);
       end
       EVENT_OUTPUT: check_output(item);
+      EVENT_GATES: judge_gates(item.data);
       EVENT_RESET_ON: begin
+        set_empty_rule();
         model.set_reset(1'b1);
         model_in_reset = 1'b1;
         lost_writes.delete();
@@ -619,6 +625,8 @@ module ilf_tb;
       stall_edges++;
       last_stall_edge = cycle;
     end
+
+    if (probes_bound) rules_step(fire_in, fire_par);
 
     // full input rate outside the last group row
     if (rate_checks && !in_stalls && !out_stalls && !out_pulses && in_valid && beat_fifo.size() > 0) begin
@@ -1225,6 +1233,7 @@ module ilf_tb;
     core_reset_length = test_name == "both_resets" ? CORE_RESET_CYCLES : 2 * CORE_RESET_CYCLES;
     ring_reset_length = test_name == "both_resets" ? RING_RESET_CYCLES : 2 * RING_RESET_CYCLES;
     while (core_resets_ended == 0 || ring_resets_ended == 0) @(negedge clk);
+    rules_begin();
 
     case (test_name)
       "workload": run_workload(ENABLE_ALL);
@@ -1276,6 +1285,7 @@ module ilf_tb;
       model.print_messages();
       fail($sformatf("%0d reference model messages", model.errors()));
     end
+    rules_finish();
     $display("%0d beats in, %0d beats out and checked, %0d ring requests, %0d cycles", beats_accepted,
              outputs_checked, request_count, cycle);
     if (failures > 0) $display("BENCH FAIL %0d failures", failures);

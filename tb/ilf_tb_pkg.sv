@@ -177,4 +177,26 @@ package ilf_tb_pkg;
     return {kind, 4'(node), 2'b00, 8'(tag)};
   endfunction
 
+  // Internal probes, filled only where the RTL's hierarchy is bound (see
+  // ilf_tb_probes.sv). Each is sampled at the rising clk edge.
+  localparam int GATE_BILATERAL = 0;
+  localparam int GATE_SAO = 1;
+  localparam int GATE_CCSAO = 2;
+  localparam int GATE_SET = 3;
+  localparam int GATES = 8;
+  localparam int BANK_LUMA = 0;
+  localparam int BANK_CHROMA = 1;
+
+  typedef struct {
+    int bank;
+    int sram;
+    logic select;
+    logic write;
+    logic [7:0] address;
+  } sram_access_t;
+
+  bit probes_bound = 0;
+  logic [GATES-1:0] gate_enable[6];
+  sram_access_t sram_accesses[$];
+
 endpackage
