@@ -104,6 +104,6 @@ SIGNOFF_FLAGS ?=
 
 signoff: final gds views
 	signoff run signoff/ilf.toml $(SIGNOFF_FLAGS) --out build/signoff/ilf
-	$(MAKE) equiv scan-sim check-floorplan check-views check-reset-x check-slvt check-gated
+	$(MAKE) equiv scan-sim check-floorplan check-views check-bench-rules check-reset-x check-slvt check-gated
 	$(MAKE) -j 3 check-power-runs
 	$(MAKE) check-power-ratio power-breakdown port-timing
