@@ -258,6 +258,14 @@ are counted from the mean arrival of the block's own clock at its registers,
 so the block's clock insertion delay does not count against them. The minimum
 delay is 0 on every port.
 
+Every stream port that reaches a single register has it placed beside its pin.
+The registers that the inputs reach are clocked up to about 20 ps ahead of
+the mean at SS and within about 7 ps of it at FF, and the output registers
+near the mean, all within sign-off's bound of 5% of the period. The input
+paths still carry hold buffers at FF, which the clocking notes (Port
+registers) explain, so a chip that adds its own clock skew at these ports
+must time hold against the models.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 7 12 12 13 13

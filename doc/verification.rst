@@ -461,16 +461,18 @@ CI runs ``make test``, which runs these in turn:
 - the floorplan check, the scan shift simulation, the four-state check, the
   SLVT and gated shares, and the failing case of each project script
 
-Two equivalence checks cover the netlists, and they differ in reach.
-Sign-off's ``equiv`` compares the final netlist with the synthesized one,
-output by output and register by register, with ``scan_en`` at 0. It settles
-most points by proof and may leave a few to random simulation: in a rebuild
-of commit 507c245 it noted that 48 of its 93,129 compare points, the bits of
-``sum_second`` in lane 0's bilateral filter, rest on 20,000 random cycles
-rather than a proof. The project's own check (``make equiv``) proves the final
-netlist equal to the RTL with the equivalence checker, with ``scan_en`` at 0
-and the SRAMs compared at their pins, and its proof is complete: it passes
-only on the verdict EQUIVALENT, and an undecided point fails it.
+Three equivalence checks cover the netlists, and they differ in reach.
+Sign-off's ``rtl`` check compares the synthesized netlist with the RTL and its
+``equiv`` check the final netlist with the synthesized one, output by output
+and register by register, with ``scan_en`` at 0. The ``rtl`` check settles
+most points by proof and leaves a few to random simulation: in r16 it noted
+that 48 of its 93,129 compare points, bits of ``sum_second`` in lane 0's
+bilateral filter, rest on 20,000 random cycles rather than a proof, and a
+rebuild of commit 507c245 noted the same. The project's own check
+(``make equiv``) proves the final netlist equal to the RTL with the
+equivalence checker, with ``scan_en`` at 0 and the SRAMs compared at their
+pins, and its proof is complete: it passes only on the verdict EQUIVALENT,
+and an undecided point fails it.
 
 ``make signoff`` runs outside CI. It rebuilds every stage to GDS and the
 hand-off views, runs the whole sign-off, and then runs the project's scripts
