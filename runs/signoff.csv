@@ -3,16 +3,16 @@ ilf,bench_ctu_cycles,4227
 ilf,bench_latency_cycles,10
 ilf,bench_traffic_end_ns,16934
 ilf,bench_traffic_start_ns,5648
-ilf,cell_area_um2,17651.9
+ilf,cell_area_um2,17795.5
 ilf,core_area_um2,51268.1
 ilf,die_area_um2,53366.4
 ilf,excepted_endpoints,224
 ilf,exceptions,9
-ilf,hold_slack_ns,0.008359
+ilf,hold_slack_ns,0.010018
 ilf,max_delays_ns,0.66667
 ilf,period_ns,0.66667
-ilf,power_mw,132.605
-ilf,setup_slack_ns,0.00857
+ilf,power_mw,133.837
+ilf,setup_slack_ns,0.014247
 ilf,synth_cells,81675
 ilf,timed_endpoints,126516
-ilf,wire_length_um,772472
+ilf,wire_length_um,797963
