@@ -10,7 +10,7 @@ ASAP7 hard macro of 163.35 x 326.70 um with its sixteen SRAMs inside, ten
 ``clk`` at 1.5 GHz and takes its configuration over a 100 MHz ring on
 ``ring_clk``. The three wide interfaces are on the west edge, the ring and
 scan ports on the south edge, and the supply is fed from bumps above the
-block. The final layout of r13 has 92,490 placed cells.
+block. The final layout of r16 has 93,772 placed cells.
 
 The ports, streams, ring packets and registers are specified in Interface and
 the function in the specification.
@@ -111,7 +111,7 @@ and the constraints and timing models are written once for each.
      - the pins as placed, in the format of ``constraints/pin_order.txt``
      - equal to ``constraints/pin_order.txt``
 
-The GDS of r13 passes the sign-off DRC. The two SRAM cells,
+The GDS of r16 passes the sign-off DRC. The two SRAM cells,
 ``fakeram_256x128`` and ``fakeram7_256x32``, are empty in the GDS because the
 kit has no layout for them. The chip's GDS merge must supply the memories'
 layouts under these names.
@@ -135,7 +135,10 @@ and the reference register is the one whose arrival is nearest the mean at
 every corner. One file thus serves every corner of its mode. Both modes name
 the same two registers. The table compares the reference register's arrival
 with that of sign-off's own choice at each corner, both taken from sign-off's
-analysis of r13.
+analysis of the r13 layout, which r14 rebuilt. On the layout of r16 the views
+name ``g_lane[5].u_lane.u_ccsao.sources[28]`` for ``clk`` and
+``u_ring_config.u_ring_node.answer_data[14]`` for ``ring_clk``; their offsets
+from sign-off's choice were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +232,16 @@ shift   ``scan_in[0]``, ``scan_in[7]``, ``in_data[5]``, ``ring_in_data[3]``,
 ======= ==============================================================================
 
 Setup and hold are compared at the inputs, the latest and earliest output at
-the outputs, 16 figures for each mode and corner. On the layout of r13 the
+the outputs, 16 figures for each mode and corner. On the layout of r16 the
 largest differences were:
 
 ===== ======= ============= =========================================
 mode  corner  largest       at
 ===== ======= ============= =========================================
-func  SS      +0.91 ps      ``ring_out_valid``, latest output
-func  FF      +0.61 ps      ``in_ready``, latest output
-shift SS      +0.91 ps      ``ring_out_valid``, latest output
-shift FF      +0.54 ps      ``out_data[9]``, latest output
+func  SS      +0.82 ps      ``scan_out[7]``, latest output
+func  FF      +0.47 ps      ``ring_out_valid``, latest output
+shift SS      +0.82 ps      ``scan_out[7]``, latest output
+shift FF      +0.57 ps      ``scan_out[0]``, latest output
 ===== ======= ============= =========================================
 
 The other ports of the models, the TT corner, for which no model is written,
@@ -259,9 +262,10 @@ so the block's clock insertion delay does not count against them. The minimum
 delay is 0 on every port.
 
 Every stream port that reaches a single register has it placed beside its pin.
-The registers that the inputs reach are clocked up to about 20 ps ahead of
-the mean at SS and within about 7 ps of it at FF, and the output registers
-near the mean, all within sign-off's bound of 5% of the period. The input
+The registers that the inputs reach are clocked 8 to 21 ps ahead of the mean
+at SS and within 7 ps of it at FF, and the output registers are not offset
+and lie within 21 ps of it, all within sign-off's bound of 5% of the period
+(r16). The input
 paths still carry hold buffers at FF, which the clocking notes (Port
 registers) explain, so a chip that adds its own clock skew at these ports
 must time hold against the models.
@@ -393,8 +397,8 @@ the output register and FIFO without a register, because a registered ready
 would repeat or drop a beat. The loop filter must drive it within its 300 ps.
 ``in_valid`` and ``out_ready`` also reach clock-gate enables, and a gate sees
 the clock earlier than its registers, so these two have somewhat less than the
-table's time inside. In r13 the worst setup
-slack was +8.6 ps at SS and the worst hold slack +8.4 ps at FF and +29.5 ps
+table's time inside. In r16 the worst setup
+slack was +14.2 ps at SS and the worst hold slack +10.0 ps at FF and +27.8 ps
 at SS.
 
 Pins and outline
@@ -454,7 +458,7 @@ both high. With input always valid and output always ready the block takes one
 beat a cycle, except in the last group row of each CTU, where it takes one
 every third cycle. The specification allows at most 4,300 cycles between the
 first beats of two full CTUs and 10 cycles of latency, and the testbench
-measured 4,227 and 10 in r13. Back-pressure on ``out_ready`` stops the input
+measured 4,227 and 10 in r16. Back-pressure on ``out_ready`` stops the input
 through the output FIFO's credits, and no beat is lost or repeated.
 
 Clocks
@@ -484,8 +488,9 @@ The two clocks are asynchronous, and no phase relation is assumed. The only
 paths between them are the four-phase handshake of a ring request and the
 reset synchronizers, each bounded to 666.67 ps inside the block. Both clocks
 must run while either reset is asserted. The block's clock tree starts at each
-clock pin, and its insertion delay is in the Liberty views. In r13 the core
-clock had 335 ps of latency at SS and 33 ps of skew.
+clock pin, and its insertion delay is in the Liberty views. In r16 the core
+clock had 368 ps of latency at SS and 48 ps of skew, part of it the offset of
+the input port registers.
 
 Resets
 ======
@@ -606,7 +611,7 @@ Full scan uses eight chains, and no chain crosses a clock domain.
    * - chain
      - clock
      - ports
-     - length (r13)
+     - length (r16)
    * - 0 to 6
      - ``clk``
      - ``scan_in[0:6]``, ``scan_out[0:6]``
@@ -616,7 +621,7 @@ Full scan uses eight chains, and no chain crosses a clock domain.
      - ``scan_in[7]``, ``scan_out[7]``
      - 211
 
-The chains hold all 30,467 flip-flops of r13. In shift ``scan_en`` is held at
+The chains hold all 30,467 flip-flops of r16. In shift ``scan_en`` is held at
 1 and both clocks run at 10 ns (100 MHz), with 4 ns of external delay on
 ``scan_in`` and ``scan_out``. Each synchronizer stage takes the chain in shift,
 so the raw resets reach no register. In functional mode ``scan_en`` and
@@ -667,8 +672,9 @@ A chip whose bumps differ must write these points again with ``make
 power-sources`` and have the drop analysed again.
 
 The block's limit is 3% (21 mV) of static drop on each rail, from the source
-points down to the cells. In r13 the worst rail dropped 1.41% (9.8 mV) at the
-workload's power. The drop in the bumps, the package and any chip wiring
+points down to the cells. In r16 the worst rail (VSS) dropped 2.19% (15.3 mV)
+at the workload's power, at an SRAM clock buffer by the north edge, and VDD
+1.25%. In r13 the worst rail dropped 1.41%. The drop in the bumps, the package and any chip wiring
 between them and the block adds to this and must fit the chip's own share of
 the budget.
 
@@ -677,7 +683,7 @@ Power
 
 The power is sign-off's analysis of the routed layout with its extracted
 parasitics, on the testbench's workload, idle and SAO-only runs, at the
-typical corner. The figures are those of r13.
+typical corner. The figures are those of r16.
 The SRAM power rests on the SRAMs' typical-only views and the specification's
 estimates of 3.0 mW for each line-buffer SRAM and 1.2 mW for each offset SRAM,
 and it is an estimate, as is every total that contains it.
@@ -692,20 +698,20 @@ and it is an estimate, as is every total that contains it.
      - total (estimate)
      - standard cells, share of the workload
    * - workload
-     - 28.734 mW
-     - 103.871 mW
-     - 132.605 mW
+     - 29.963 mW
+     - 103.874 mW
+     - 133.837 mW
      - 100%
    * - idle
-     - 2.811 mW
+     - 3.783 mW
      - 103.790 mW
-     - 106.601 mW
-     - 9.78% (at most 15%)
+     - 107.573 mW
+     - 12.62% (at most 15%)
    * - SAO-only
-     - 12.890 mW
+     - 13.953 mW
      - 103.795 mW
-     - 116.685 mW
-     - 44.86% (at most 50%)
+     - 117.748 mW
+     - 46.57% (at most 50%)
 
 The grid was sized for about 137 mW at full load, 196 mA for each rail at
 0.7 V (see Floorplan, IR budget).
@@ -735,9 +741,9 @@ SRAM is an estimate until slow and fast views exist.
 Not checked
 ===========
 
-The last whole sign-off run, r13 on commit ae4cb52, ended in SIGNOFF PASS,
-and every project check passed after it, the power shares included. Run r14
-on commit 1341381, with the same build inputs, passed the sign-off command's
+The last whole sign-off run, r16 on commit 7932934, ended in SIGNOFF PASS,
+and every project check passed after it, the power shares included. Run r17
+on commit f0af42c, with the same build inputs, passed the sign-off command's
 release bars. The following were not checked by the
 block's flow or sign-off and are left to the chip:
 

@@ -428,13 +428,14 @@ clock comes from a clock gate, against 90%.
 =================== =============================== ============================================
 check               netlist                         result
 =================== =============================== ============================================
-four-state reset    synthesized, r13 (ae4cb52)      no control output unknown
-SLVT share          routed, r13 (ae4cb52)           12.7% of cells (11,781 of 92,490)
-gated share         routed, r13 (ae4cb52)           99.58% (30,340 of 30,467)
-scan shift          routed, r13 (ae4cb52)           all eight chains pass, no wrong bit
-floorplan           placed, r13 (ae4cb52)           every item passes, utilization 64.4%
-views               r13 (ae4cb52)                   every item passes, 32 arcs within 5 ps
-power ratios        routed, r13 (ae4cb52)           idle 9.78%, SAO-only 44.86%, both pass
+four-state reset    synthesized, r16 (7932934)      no control output unknown
+SLVT share          routed, r16 (7932934)           13.1% of cells (12,270 of 93,772)
+gated share         routed, r16 (7932934)           99.58% (30,340 of 30,467)
+scan shift          routed, r16 (7932934)           all eight chains pass, no wrong bit
+floorplan           placed, r16 (7932934)           every item passes, utilization 64.5%
+views               r16 (7932934)                   every item passes, 32 arcs a mode within 5 ps
+bench rules         RTL, r16 (7932934)              all twelve runs pass both rules
+power ratios        routed, r16 (7932934)           idle 12.62%, SAO-only 46.57%, both pass
 =================== =============================== ============================================
 
 Sign-off
@@ -487,14 +488,16 @@ of it. Runs r03 and r05 to r07 were whole sign-off runs that ended in SIGNOFF
 FAIL, and their records give the misses and fixes. Run r08 (commit 86bb8a3)
 ended in SIGNOFF PASS with the SAO-only power share open. Run r13 (commit
 ae4cb52), built from a clean checkout, ended in SIGNOFF PASS with 28 checks
-passed, and every project check passed after it. Its figures:
+passed, and every project check passed after it (release 1.0). Run r16
+(commit 7932934), with the port registers of r15 and the checks of the gate
+and line-buffer rules, did the same. Its figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - r13 (commit ae4cb52)
+     - r16 (commit 7932934)
    * - testbench on the RTL and on the netlists, twelve runs
      - pass, ``ctu_cycles`` 4,227, ``latency_cycles`` 10
    * - coverage of lines and branches
@@ -504,11 +507,11 @@ passed, and every project check passed after it. Its figures:
    * - equivalence, LVS, crossings, structure
      - pass
    * - setup at SS, hold at SS, TT and FF
-     - +8.6 ps, +29.5, +17.4 and +8.4 ps
+     - +14.2 ps, +27.8, +16.0 and +10.0 ps
    * - clock pin slew at TT (at most 60 ps)
-     - 28.2 ps
+     - 29.9 ps
    * - static IR drop (at most 3%)
-     - 1.41%
+     - 2.19%
    * - DRC, routing
      - no violation, no open
    * - run record row (``runs/signoff.csv``)
@@ -516,7 +519,7 @@ passed, and every project check passed after it. Its figures:
    * - scan shift through the eight chains, four-state reset, equivalence
      - pass
    * - idle and SAO-only power shares
-     - 9.78% and 44.86%
+     - 12.62% and 46.57%
 
 Five mutants survive sign-off's mutant check. None of them changes a port at
 the specified clocks, and sign-off builds the testbench without the probes of
@@ -580,8 +583,8 @@ Resets and scan
 ---------------
 
 The resets, scan and the four-state reset are covered as follows. The
-testbench results are those of r13, whose sign-off ran every bench run on
-the RTL and on the netlists, and the script results are those of r13.
+testbench results are those of r16, whose sign-off ran every bench run on
+the RTL and on the netlists, and the script results are those of r16.
 
 .. list-table::
    :header-rows: 1
@@ -622,14 +625,14 @@ the RTL and on the netlists, and the script results are those of r13.
      - both_resets, power-on reset, run from random register values
      - pass on the RTL from three random starts and from all ones. The
        both_resets run also passed on the netlists in sign-off's gate-level
-       check of r13, from that simulator's own start state
+       check of r16, from that simulator's own start state
    * - scan shift through every chain
      - scan shift simulation (``scan-sim``) on the final netlist
-     - pass, all eight chains, no wrong bit (r13)
+     - pass, all eight chains, no wrong bit (r16)
    * - four-state reset
      - four-state check (``check-reset-x``) on the RTL and the synthesized
        netlist
-     - pass (r13)
+     - pass (r16)
 
 These are not covered:
 

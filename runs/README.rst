@@ -8,7 +8,9 @@ FF. Area is the standard-cell area in um2, macros aside. A dash means that the
 stage did not produce the figure.
 
 Releases are named by commit: release 1.0 is commit 507c245, whose build
-inputs r13 signed off and r14 judged with the release bars.
+inputs r13 signed off and r14 judged with the release bars. Release 1.0.1
+carries the build inputs that r16 signed off and r17 judged with the release
+bars, and the README names its commit.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +191,25 @@ inputs r13 signed off and r14 judged with the release bars.
      - 93,772
      - -
      - r15_port_registers.rst
+   * - r16
+     - 7932934
+     - clean build, whole sign-off run (PASS) and every own check, port registers at the pins
+     - +14.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 93,772
+     - 17,795
+     - r16_seventh_signoff.rst
+   * - r17
+     - f0af42c
+     - clean build, whole sign-off run with the release bars (PASS)
+     - +14.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 93,772
+     - 17,795
+     - r17_release_run.rst
