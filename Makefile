@@ -1,7 +1,10 @@
 THREADS ?= 8
 BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# a functional ECO builds from the design description of its patched copy
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/ilf.toml
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_TARGET ?= final
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,slack,electrical
@@ -14,8 +17,9 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc cons
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/equiv.mk
+-include flow/functional_eco.mk
 
-.PHONY: signoff picture synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
+.PHONY: signoff picture picture-case synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_4_pdn.odb
@@ -32,6 +36,9 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	$(call synthesize,$@,$(BUILD),$(RTL_FILES)) > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; false)
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/1_synth.log || true
 
+# The layout stages are the frozen design's. A functional ECO (ECO_FROM set)
+# makes its final layout from the frozen one instead.
+ifeq ($(ECO_FROM),)
 # floorplan: outline, scan swap, macros, pins, power grid
 $(BUILD)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -63,6 +70,7 @@ $(BUILD)/place.sum: $(BUILD)/2_4_pdn.odb flow/place.tcl flow/port_registers.tcl 
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log)
+endif
 
 # supply sources for the drop analysis
 power-sources: $(BUILD)/2_4_pdn.def
@@ -72,7 +80,8 @@ power-sources: $(BUILD)/2_4_pdn.def
 early: $(BUILD)/3_place.def
 	signoff run signoff/ilf.toml --early $< --out $(SIGNOFF_OUT)/early
 
-check-floorplan: $(BUILD)/3_place.def
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+check-floorplan: $(FLOORPLAN_DEF) $(BUILD)/scan_chains.txt
 	python3 scripts/check_floorplan.py $< flow/settings.tcl constraints/pin_order.txt $(BUILD)/scan_chains.txt
 
 check-floorplan-case:
@@ -82,14 +91,31 @@ check-floorplan-case:
 	  > $(BUILD)/supply_strap_m5.txt
 	grep -q "^FAIL supply_on_signal_layers: 2 supply wires on signal layers, longest 100.00 um" $(BUILD)/supply_strap_m5.txt
 
+# CI: the sign-off's bench checks go beside the build of both layouts and
+# their checks, which take about as long
+.PHONY: test test-bench test-layout test-frozen test-eco
+
 test:
+	$(MAKE) -k -j 2 test-bench test-layout
+
+test-bench:
 	signoff run signoff/ilf.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+
+test-layout:
 	$(MAKE) $(FLOW_TARGET)
+	$(MAKE) -k -j 2 test-eco test-frozen
+
+test-frozen:
 	$(MAKE) early
 	signoff run signoff/ilf.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) equiv
-	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case
+	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case
 	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-cases
+
+# the functional ECO on the frozen layout, and its netlist proved against the patched RTL
+test-eco: eco-src
+	$(ECO_MAKE) final gds
+	$(ECO_MAKE) equiv
 
 # layout picture for the README, coloured by unit
 LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -98,12 +124,40 @@ LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 picture: $(BUILD)/6_final.def
 	LAYOUT_WIDTH=300 $(PYTHON_EXE) scripts/layout_picture.py $< doc/layout.png $(LAYOUT_LEFS)
 
-# the whole sign-off from a clean checkout, then the project's own checks on the result
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release holds the release bars)
-SIGNOFF_FLAGS ?=
+# the picture's count fails on a block with cells in no unit and a master missing from the LEFs
+picture-case:
+	mkdir -p $(BUILD)/checks
+	rm -f $(BUILD)/checks/picture_unassigned.txt
+	! $(PYTHON_EXE) scripts/layout_picture.py tests/cases/picture_unassigned/unassigned.def \
+	  $(BUILD)/checks/picture_unassigned.png $(LAYOUT_LEFS) > /dev/null
+	grep -q "^FAIL picture_unknown: 4 of 8 placed cells" $(BUILD)/checks/picture_unassigned.txt
+	grep -q "^FAIL picture_count: 7 cells in the table, 8 placed in the DEF" $(BUILD)/checks/picture_unassigned.txt
 
-signoff: final gds views
-	signoff run signoff/ilf.toml $(SIGNOFF_FLAGS) --out build/signoff/ilf
+# the whole sign-off from a clean checkout, of the frozen design and of the
+# functional ECO, then the project's own checks on both
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release holds the release bars)
+# One sign-off runs at a time; the other design's build and checks go beside it.
+SIGNOFF_FLAGS ?=
+SIGNOFF_NAME ?= ilf
+
+.PHONY: signoff signoff-run own-checks power-runs power-checks
+
+signoff-run: final gds views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)
+
+own-checks: views
 	$(MAKE) equiv scan-sim check-floorplan check-views check-bench-rules check-reset-x check-slvt check-gated
+
+power-runs: final
 	$(MAKE) -j 3 check-power-runs
+
+power-checks: power-runs
 	$(MAKE) check-power-ratio power-breakdown port-timing
+
+ifeq ($(ECO_FROM),)
+signoff: final gds views eco-src
+	$(MAKE) -k -j 2 signoff-run eco-own-checks
+	$(MAKE) -k -j 2 eco-signoff-run own-checks
+	$(MAKE) -k -j 2 power-runs eco-power-runs
+	$(MAKE) -k power-checks eco-power-checks
+endif

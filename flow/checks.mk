@@ -11,7 +11,7 @@ RESET_X_NETLIST ?= $(BUILD)/1_synth.v
 
 # no control output unknown after reset
 check-reset-x: $(RESET_X_NETLIST)
-	python3 scripts/check_reset_x.py --simulator "$(call simulate_rtl,reset_x_tb)" \
+	python3 scripts/check_reset_x.py --simulator "$(call simulate_rtl,reset_x_tb)" --design $(DESIGN_JSON) \
 	  --work $(CHECKS)/reset_x_rtl --models sim/ICGx1_ASAP7_75t_R.v $(CHECK_SRAM_MODELS)
 	python3 scripts/check_reset_x.py --simulator "$(call simulate_netlist,reset_x_tb)" \
 	  --work $(CHECKS)/reset_x_netlist --netlist $(RESET_X_NETLIST) --models $(CHECK_SRAM_MODELS)
@@ -28,7 +28,7 @@ check-reset-x-case:
 	grep -q "^PASS reset_x par_ready: 0 of" $(CHECKS)/reset_x_case_netlist.txt
 
 # gate and line-buffer rules, on the RTL with the testbench's probes bound
-BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)"
+BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)" --design $(DESIGN_JSON)
 BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate
 BENCH_RULE_RUN := test=core_reset,seed=3
 
@@ -87,7 +87,7 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/power-$(run)/report.
 check-power-runs: $(POWER_REPORTS)
 
 $(SIGNOFF_OUT)/power-%/report.json: $(BUILD)/6_final.def
-	signoff run signoff/ilf.toml --only power -D workload=test=$* --out $(SIGNOFF_OUT)/power-$*
+	signoff run $(SIGNOFF_CONFIG) --only power -D workload=test=$* --out $(SIGNOFF_OUT)/power-$*
 
 check-power-ratio: $(POWER_REPORTS)
 	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
@@ -131,7 +131,7 @@ VIEW_CASES := tests/cases
 # setup arcs only and check_setup lists them, and the kit ships no layout for the SRAMs.
 check-views: views
 	mkdir -p $(CHECKS)
-	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from signoff/ilf.toml \
+	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from $(SIGNOFF_CONFIG) \
 	  --no-hold rst_n ring_rst_n --asynchronous rst_n ring_rst_n --allow-empty 'fakeram*' --compare \
 	  --jobs $(THREADS) --work $(CHECKS)/views
 
