@@ -115,7 +115,7 @@ test-frozen:
 # the functional ECO on the frozen layout, and its netlist proved against the patched RTL
 test-eco: eco-src
 	$(ECO_MAKE) final gds
-	$(ECO_MAKE) equiv
+	$(ECO_MAKE) equiv eco-equiv-case
 
 # layout picture for the README, coloured by unit
 LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \

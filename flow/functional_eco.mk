@@ -56,6 +56,12 @@ eco-timing: eco-final
 	  echo "$$design: $$(grep '^cones' $$design/eco_timing_$$corner.log)"; \
 	done; done | tee $(ECO_BUILD)/checks/eco_timing.txt
 
+# the ECO's layout by unit, with its new cells and rerouted wires marked
+.PHONY: eco-picture
+eco-picture: eco-final
+	LAYOUT_WIDTH=300 $(PYTHON_EXE) scripts/layout_picture.py $(ECO_BUILD)/6_final.def doc/layout_eco.png \
+	  $(LAYOUT_LEFS) --changes $(ECO_BUILD)/eco_changes.tsv
+
 # the [frozen] table of the ECO's sign-off, renewed after a change of the ECO
 .PHONY: eco-frozen
 eco-frozen: eco-final

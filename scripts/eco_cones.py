@@ -14,8 +14,9 @@ RTL then settles what the patterns leave open.
 The new cone is taken from the patched netlist back to the first signal that
 the frozen netlist has too, judged by structure (the same cells on the same
 sources); where that signal's frozen driver is still in the final netlist,
-the new cone connects to it there. Register names match between the
-netlists; gate and net names don't.
+the new cone connects to it there, if it gives the same values on the
+patterns there: repair may have turned a frozen gate into its complement.
+Register names match between the netlists; gate and net names don't.
 
 The output is a Tcl file of lists that the layout's ECO stage reads:
 eco_roots (pins to reconnect, with the new signal), eco_cells (new gates),
@@ -251,7 +252,8 @@ def main():
     outputs = lef_pins(args.lef)
     frozen = Netlist(args.frozen_synth, outputs)
     patched = Netlist(args.patched_synth, outputs)
-    final, _ = read_netlist(args.frozen_final)
+    final_netlist = Netlist(args.frozen_final, outputs)
+    final = final_netlist.instances
 
     table = {}
     frozen_keys = hash_netlist(frozen, table)
@@ -274,6 +276,7 @@ def main():
     functions = liberty_functions(args.liberty)
     frozen_value = simulate(frozen, functions, args.seed)
     patched_value = simulate(patched, functions, args.seed)
+    final_value = simulate(final_netlist, functions, args.seed)
     changed = []
     structural = 0
     for root, net in sorted(patched_roots.items()):
@@ -308,11 +311,18 @@ def main():
     cells = {}
     nets = {}
     pins = []
+    mismatched = set()
 
     def signal(net):
         value = patched_keys[net]
         if value in available:
-            return available[value]
+            reference = available[value]
+            # Repair in the frozen flow may have turned a gate into its
+            # complement or rebuilt it, so a frozen gate of the same name
+            # serves only if it still gives the same values in the final netlist.
+            if reference[0] == "port" or final_value(final[reference[1]][1][reference[2]]) == patched_value(net):
+                return reference
+            mismatched.add(reference[1])
         if net in nets:
             return nets[net]
         driver = patched.driver.get(net)
@@ -390,6 +400,8 @@ def main():
         print(f"  {master} {count}")
     reused = Counter(reference[0] for _, _, reference in pins if reference[0] != "new")
     print(f"connections to frozen signals: {dict(reused)}")
+    print(f"frozen gates equal in synthesis but changed in the final netlist, not reused: {len(mismatched)}"
+          + (f" ({', '.join(sorted(mismatched)[:5])})" if mismatched else ""))
 
 
 if __name__ == "__main__":
