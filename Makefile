@@ -154,10 +154,14 @@ power-runs: final
 power-checks: power-runs
 	$(MAKE) check-power-ratio power-breakdown port-timing
 
+# Both layouts are built first with the usual threads; the checks beside a
+# sign-off run take fewer.
+SIDE_THREADS ?= 4
+
 ifeq ($(ECO_FROM),)
-signoff: final gds views eco-src
-	$(MAKE) -k -j 2 signoff-run eco-own-checks
-	$(MAKE) -k -j 2 eco-signoff-run own-checks
+signoff: final gds views eco-views
+	$(MAKE) -k -j 2 signoff-run eco-own-checks THREADS=$(SIDE_THREADS)
+	$(MAKE) -k -j 2 eco-signoff-run own-checks THREADS=$(SIDE_THREADS)
 	$(MAKE) -k -j 2 power-runs eco-power-runs
 	$(MAKE) -k power-checks eco-power-checks
 endif
