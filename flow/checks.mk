@@ -11,7 +11,7 @@ RESET_X_NETLIST ?= $(BUILD)/1_synth.v
 
 # no control output unknown after reset
 check-reset-x: $(RESET_X_NETLIST)
-	python3 scripts/check_reset_x.py --simulator "$(call simulate_rtl,reset_x_tb)" --design $(DESIGN_JSON) \
+	python3 scripts/check_reset_x.py --simulator "$(call simulate_rtl,reset_x_tb)" --design $(DESIGN_JSON) --root . \
 	  --work $(CHECKS)/reset_x_rtl --models sim/ICGx1_ASAP7_75t_R.v $(CHECK_SRAM_MODELS)
 	python3 scripts/check_reset_x.py --simulator "$(call simulate_netlist,reset_x_tb)" \
 	  --work $(CHECKS)/reset_x_netlist --netlist $(RESET_X_NETLIST) --models $(CHECK_SRAM_MODELS)
@@ -28,7 +28,7 @@ check-reset-x-case:
 	grep -q "^PASS reset_x par_ready: 0 of" $(CHECKS)/reset_x_case_netlist.txt
 
 # gate and line-buffer rules, on the RTL with the testbench's probes bound
-BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)" --design $(DESIGN_JSON)
+BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)" --design $(DESIGN_JSON) --root .
 BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate
 BENCH_RULE_RUN := test=core_reset,seed=3
 

@@ -19,6 +19,10 @@ ACCESSES = re.compile(r"^line-buffer rule: (\d+) reads and (\d+) writes matched,
 CONTEXT_NAMES = ("bilateral off", "bilateral at strength 0", "SAO off", "SAO of type off", "CC-SAO off")
 
 
+# folder that the design description's paths count from; its own folder by default
+ROOT = None
+
+
 def fail(text):
     print(f"FAIL bench_rules: {text}")
     sys.exit(1)
@@ -30,7 +34,7 @@ def file_list(design_path, rtl, path):
             design = json.load(text)
     except (OSError, ValueError) as error:
         fail(f"cannot read {design_path}: {error}")
-    root = os.path.dirname(os.path.abspath(design_path))
+    root = ROOT or os.path.dirname(os.path.abspath(design_path))
     bench = design.get("bench") or {}
     lines = [f"--timescale {bench.get('timescale') or '1ns/1ps'}"]
     lines += [f"+incdir+{os.path.join(root, folder)}" for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
@@ -54,10 +58,13 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs the top ilf_tb from the file list and plusargs appended to it")
     parser.add_argument("--work", required=True, help="folder for the file list and the logs")
+    parser.add_argument("--root", help="folder that the design description's paths count from (default: its own)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", help="folder that stands in for rtl/, such as a patched copy")
     parser.add_argument("--runs", nargs="*", help="runs by name (test=core_reset,seed=3); all of design.json's by default")
     arguments = parser.parse_args()
+    global ROOT
+    ROOT = arguments.root and os.path.abspath(arguments.root)
 
     if not arguments.simulator.strip():
         fail("no simulator command given")

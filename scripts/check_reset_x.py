@@ -22,6 +22,10 @@ KIT_MODEL_FILES = (
 )
 
 
+# folder that the design description's paths count from; its own folder by default
+ROOT = None
+
+
 def fail(text):
     print(f"FAIL reset_x: {text}")
     sys.exit(1)
@@ -33,7 +37,7 @@ def design_sources(design_path):
             design = json.load(text)
     except (OSError, ValueError) as error:
         fail(f"cannot read {design_path}: {error}")
-    root = os.path.dirname(os.path.abspath(design_path))
+    root = ROOT or os.path.dirname(os.path.abspath(design_path))
     lines = [f"+incdir+{os.path.join(root, folder)}" for folder in design.get("inc") or []]
     defines = design.get("defines") or {}
     if isinstance(defines, dict):
@@ -97,6 +101,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command that compiles and runs the top reset_x_tb from the file list appended to it")
     parser.add_argument("--work", required=True, help="folder for the file list, the cell models and the log")
+    parser.add_argument("--root", help="folder that the design description's paths count from (default: its own)")
     parser.add_argument("--design", default="design.json", help="RTL files, include folders and defines")
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
     parser.add_argument("--models", nargs="*", default=[], help="models of the SRAMs and of the RTL's kit cells")
@@ -104,6 +109,8 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--testbench", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_x_tb.sv"))
     arguments = parser.parse_args()
+    global ROOT
+    ROOT = arguments.root and os.path.abspath(arguments.root)
 
     if not arguments.simulator.strip():
         fail("no simulator command given")
