@@ -159,9 +159,12 @@ power-checks: power-runs
 SIDE_THREADS ?= 4
 
 ifeq ($(ECO_FROM),)
+# Every phase runs, and a miss in one fails the target at the end.
 signoff: final gds views eco-views
-	$(MAKE) -k -j 2 signoff-run eco-own-checks THREADS=$(SIDE_THREADS)
-	$(MAKE) -k -j 2 eco-signoff-run own-checks THREADS=$(SIDE_THREADS)
-	$(MAKE) -k -j 2 power-runs eco-power-runs
-	$(MAKE) -k power-checks eco-power-checks
+	status=0; \
+	$(MAKE) -k -j 2 signoff-run eco-own-checks THREADS=$(SIDE_THREADS) || status=1; \
+	$(MAKE) -k -j 2 eco-signoff-run own-checks THREADS=$(SIDE_THREADS) || status=1; \
+	$(MAKE) -k -j 2 power-runs eco-power-runs || status=1; \
+	$(MAKE) -k power-checks eco-power-checks || status=1; \
+	exit $$status
 endif
