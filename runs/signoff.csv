@@ -16,3 +16,20 @@ ilf,setup_slack_ns,0.014247
 ilf,synth_cells,81675
 ilf,timed_endpoints,126516
 ilf,wire_length_um,797963
+ilf_eco,bench_ctu_cycles,4227
+ilf_eco,bench_latency_cycles,10
+ilf_eco,bench_traffic_end_ns,16934
+ilf_eco,bench_traffic_start_ns,5648
+ilf_eco,cell_area_um2,17825.4
+ilf_eco,core_area_um2,51268.1
+ilf_eco,die_area_um2,53366.4
+ilf_eco,excepted_endpoints,224
+ilf_eco,exceptions,9
+ilf_eco,hold_slack_ns,0.010018
+ilf_eco,max_delays_ns,0.66667
+ilf_eco,period_ns,0.66667
+ilf_eco,power_mw,134.112
+ilf_eco,setup_slack_ns,0.014864
+ilf_eco,synth_cells,82355
+ilf_eco,timed_endpoints,126516
+ilf_eco,wire_length_um,803548
