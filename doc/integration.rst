@@ -10,10 +10,58 @@ ASAP7 hard macro of 163.35 x 326.70 um with its sixteen SRAMs inside, ten
 ``clk`` at 1.5 GHz and takes its configuration over a 100 MHz ring on
 ``ring_clk``. The three wide interfaces are on the west edge, the ring and
 scan ports on the south edge, and the supply is fed from bumps above the
-block. The final layout of r16 has 93,772 placed cells.
+block. The final layout of r16 (release 1.0.1) has 93,772 placed cells, and
+that of release 1.1 (r18) 94,109.
 
 The ports, streams, ring packets and registers are specified in Interface and
 the function in the specification.
+
+Release 1.1
+===========
+
+Release 1.1 changes one function of the block: the bilateral offset rounds
+half away from zero, ``bif = sgn(p) * ((|p| + 16) >> 5)`` with ``p = sum *
+strength``, where releases 1.0 and 1.0.1 computed ``(p + 16) >> 5``. The two
+differ by one where ``p`` is negative and 16 more than a multiple of 32 (-16,
+-48 and so on), so a decoder model for the chip must follow the release that
+it is built with. The specification of release 1.1 is the one that
+``make eco-src`` writes to ``build/ilf_eco/src/doc/specification.rst``, which
+is the specification of this folder with ``eco/rounding.patch`` applied.
+
+The change is a functional ECO on the final layout of release 1.0.1. Outside
+the 48 replaced next-state cones every cell keeps its place, and the clock
+tree, the ports, the pins and their order, the outline and the power grid are
+those of 1.0.1. What the chip takes from each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - view
+     - release 1.1
+     - compared with 1.0.1
+   * - layout (``ilf.gds``)
+     - new
+     - the replaced cones' cells and the rerouted nets differ
+   * - abstract (``ilf.lef``) and pin order (``ilf_pins.txt``)
+     - unchanged
+     - equal byte for byte to those of 1.0.1, so floorplan and routing of the
+       chip need no change
+   * - timing models, four ``.lib`` files
+     - new
+     - arcs are re-extracted from the ECO's layout; take the 1.1 models with
+       the 1.1 layout
+   * - netlist, parasitics
+     - new
+     - the 48 cones differ; every other cell and port is as in 1.0.1
+   * - constraints, two ``.sdc`` files
+     - new
+     - written from the same source constraints; the reference register that
+       they name may differ, since it is chosen from the ECO's extraction
+
+``make eco-views`` writes the release's views into ``build/ilf_eco/views``,
+and ``make eco-own-checks`` runs ``check-views`` on them with the other
+project checks.
 
 Hand-off views
 ==============

@@ -461,6 +461,8 @@ CI runs ``make test``, which runs these in turn:
 - the equivalence proof of the final netlist against the RTL
 - the floorplan check, the scan shift simulation, the four-state check, the
   SLVT and gated shares, and the failing case of each project script
+- beside the last four, the ECO of release 1.1 on the final layout, its
+  two-step equivalence proof and the proof's failing case
 
 Three equivalence checks cover the netlists, and they differ in reach.
 Sign-off's ``rtl`` check compares the synthesized netlist with the RTL and its
@@ -476,9 +478,57 @@ pins, and its proof is complete: it passes only on the verdict EQUIVALENT,
 and an undecided point fails it.
 
 ``make signoff`` runs outside CI. It rebuilds every stage to GDS and the
-hand-off views, runs the whole sign-off, and then runs the project's scripts
-on the result, the power ratios included. Misses that may land stand in
+hand-off views of the frozen design and of the ECO, runs the whole sign-off of
+each, one at a time, and runs the project's scripts on both, the power ratios
+included. Misses that may land stand in
 ``signoff/pending`` with their figures.
+
+Release 1.1: the functional ECO
+===============================
+
+Release 1.1 rounds the bilateral offset half away from zero (see Integration,
+Release 1.1). The change to the RTL, the model, the testbench and the
+specification stands in ``eco/rounding.patch``, which ``make eco-src``
+applies to a copy in ``build/ilf_eco/src``; ``build/ilf_eco/design.json``
+points sign-off at that copy. ``signoff/ilf_eco.toml`` signs the ECO off with
+the same locked limits, the frozen design's tables, a ``[frozen]`` table
+(``signoff/ilf_eco_frozen.toml``) and goals on the size of the change.
+
+Changed registers. ``scripts/eco_cones.py`` simulates the frozen and the
+patched synthesized netlists on the same 65,536 random values of every
+register, clock gate, macro and input port, with the cells' Liberty
+functions, and compares every register, clock-gate and macro input and every
+output port. 48 of 64,611 differ: the eight bilateral bits of ``lane_out`` in
+each of the six lanes. Synthesis restructured 14,863 further cones that give
+the same values. The patterns settle nothing alone: the proof below does.
+
+Equivalence. The ECO's netlist keeps the frozen synthesis's logic outside the
+new cones, which the patched synthesis's hints do not describe, and a direct
+proof against the patched RTL had not ended after 12 minutes. ``make equiv``
+in the ECO's build (``$(ECO_MAKE) equiv``) therefore proves in two steps, each
+complete only on the verdict EQUIVALENT: the patched RTL against its
+synthesis, with the hints, and that synthesis against the ECO's final
+netlist with registers paired by name, in strict mode. ``eco-equiv-case``
+turns one XOR of the new cones into an XNOR, and the second step must find a
+difference at a ``lane_out`` register; it does. Before its reuse test, the
+second step found lane 0's cone joined to a frozen gate that the frozen
+flow's repair had turned into its complement.
+
+Testbench. The patch adds a directed check to the ``classes`` run: two
+one-CTU pictures at QP band 6 or 7, with strengths 1 and 15, whose diamonds
+give ``p`` the values 0, +-1, +-15, +-16, +-17, +-47, +-48, +-49 and, at
+strength 15, +-240, +-720 and +-1740 (the largest that the weight tables
+reach, 4 x (13 + 9 + 7) x 15) in each of the six lanes, each diamond beside
+its mirror image. The bench recomputes each diamond's ``p`` from the samples
+with the model's terms, fails for every lane and value never reached, and
+requires each mirror pair to give offsets of equal size and opposite sign at
+the output. The model's own test gains the rounding's worked values. The run
+on the frozen RTL, made once, failed: the directed pictures alone gave 98
+failures and 54 of 78 mirror pairs equal, the whole ``classes`` run 4,306
+failures, and the model test with the old rounding 6 failures.
+
+The directed check keeps every neighbour inside the CTU and directs only
+strengths 1 and 15; other strengths and CTU borders rest on the random runs.
 
 Status
 ======
@@ -490,7 +540,9 @@ ended in SIGNOFF PASS with the SAO-only power share open. Run r13 (commit
 ae4cb52), built from a clean checkout, ended in SIGNOFF PASS with 28 checks
 passed, and every project check passed after it (release 1.0). Run r16
 (commit 7932934), with the port registers of r15 and the checks of the gate
-and line-buffer rules, did the same. Its figures:
+and line-buffer rules, did the same. Run r18 rebuilt it with the same
+figures and signed off release 1.1, the ECO, with 29 checks passed and every
+project check passing on it (runs/r18). The figures of r16:
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ stage did not produce the figure.
 Releases are named by commit: release 1.0 is commit 507c245, whose build
 inputs r13 signed off and r14 judged with the release bars. Release 1.0.1
 carries the build inputs that r16 signed off and r17 judged with the release
-bars, and the README names its commit.
+bars, and the README names its commit. Release 1.1, the rounding ECO on the
+frozen layout of 1.0.1, carries the build inputs that r18 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,25 @@ bars, and the README names its commit.
      - 93,772
      - 17,795
      - r17_release_run.rst
+   * - r18
+     - d234453
+     - clean build of both designs, whole sign-off of the frozen design (PASS)
+     - +14.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 93,772
+     - 17,795
+     - r18_eco_signoff.rst
+   * - r18
+     - 3fba1db
+     - the ECO of release 1.1, whole sign-off (PASS)
+     - +14.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 94,109
+     - 17,825
+     - r18_eco_signoff.rst

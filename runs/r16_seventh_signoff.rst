@@ -44,7 +44,10 @@ report came out equal to the figure.
      - +10.0, +16.0, +27.8
    * - worst setup path at SS
      - ``par_data[38]`` into its register
-     - ``u_window.u_chroma_reader.buffer[161]`` into the window
+     - ``u_window.u_chroma_reader.buffer[161]`` to ``scan_out[5]`` (func,
+       output path; the worst into a register is ``par_data[21]`` to
+       ``u_input.param_held[21]``, +16.0 ps), as sign-off's slack report
+       names them; an earlier version of this row said "into the window"
    * - port skew at SS, TT, FF, ps (at most 33.3)
      - 18.0, 20.3, 21.0
      - 20.1, 12.4, 14.7
