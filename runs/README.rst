@@ -236,3 +236,14 @@ frozen layout of 1.0.1, carries the build inputs that r18 signed off.
      - 94,109
      - 17,825
      - r18_eco_signoff.rst
+   * - r19
+     - 2df51b8
+     - clean build, release bars on the ECO and the frozen design (PASS, PASS)
+     - +14.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 94,109
+     - 17,825
+     - r18_eco_signoff.rst

@@ -203,11 +203,28 @@ Tests of the change
 - ``eco-equiv-case`` made one XOR of the new cones an XNOR; the paired proof
   found the difference at ``g_lane[1].u_lane.lane_out[17]``.
 
+Release bars (r19)
+==================
+
+A clean checkout of commit 2df51b8 (r18's build inputs with the documents and
+this record) into an empty build folder ran ``make final gds views
+eco-views`` (8 minutes) and then ``signoff run --release -j 8`` on the ECO
+(49 minutes) and on the frozen design (51 minutes). The ECO's layout came out
+equal to r18's byte for byte, and both record checks compared the run with
+the committed ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ilf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ilf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks were not repeated in r19; their results on the same
+layouts are those of r18.
+
 Not run
 =======
 
-- The release bars (``signoff run --release``) on either configuration: the
-  session's time went to the fix above and the second half of the run. The
-  frozen design's bars passed in r17 on the same frozen build inputs.
 - The frozen-RTL run of the patched bench is not a make target; it was made
   once, as recorded above.
+- ``make signoff`` as one command on the final commit: r18 ran it in two parts
+  around the fix of the two check scripts and of the target's phases.
