@@ -93,11 +93,20 @@ so every weight lies in 0 to 13. For each available neighbour::
 An unavailable neighbour gives a term of 0. The offset is ::
 
     sum = sum of the twelve terms              (-156 to 156)
-    bif = (sum * strength + 16) >> 5           (-73 to 73)
+    p   = sum * strength
+    bif = sgn(p) * ((|p| + 16) >> 5)           (-73 to 73)
 
-where ``strength`` (0 to 15) is the component's field of the bilateral
+which rounds half away from zero, so that a neighbourhood and its mirror image
+(every difference negated) get offsets of equal size and opposite sign. It
+equals ``(p + 15) >> 5`` for negative ``p`` and ``(p + 16) >> 5`` otherwise.
+``strength`` (0 to 15) is the component's field of the bilateral
 strength register. When the CTU's bilateral enable for the component is 0,
 ``bif`` is 0.
+
+Releases 1.0 and 1.0.1 round half towards plus infinity, ``bif = (p + 16) >>
+5`` for every ``p``, so that ``p = -16`` gives 0 where ``p = +16`` gives +1.
+Release 1.1 uses the rule above. The two differ only where ``p`` is negative
+and a multiple of 32 plus 16 (-16, -48, -80 and so on), by one.
 
 SAO offset
 ==========

@@ -547,12 +547,17 @@ package ilf_model_pkg;
       return sign(difference) * bilateral_weight(class_index, band, difference_index);
     endfunction
 
+    // half away from zero: sgn(p) * ((|p| + 16) >> 5)
+    static function int bilateral_round(int p);
+      return p < 0 ? -((16 - p) >>> 5) : (p + 16) >>> 5;
+    endfunction
+
     // neighbours in diamond order: class 0, class 1, class 2
     static function int bilateral_offset(int x, int neighbour[12], bit present[12], int qp, int strength);
       int sum = 0;
       for (int i = 0; i < 12; i++)
         if (present[i]) sum += bilateral_term(i / 4, qp >> 3, x, neighbour[i]);
-      return (sum * strength + 16) >>> 5;
+      return bilateral_round(sum * strength);
     endfunction
 
     static function int sao_edge_offset(int x, int p, int q, int offset[4]);

@@ -86,13 +86,18 @@ module ilf_bilateral (
   end
 
   // third stage, strength and rounding
+  // Half rounds away from zero: 15 is added where the sum is negative and 16
+  // otherwise. A negative sum with a strength of 0 gives 15 >> 5 = 0.
   logic signed [13:0] widened;
   logic signed [13:0] product;
+  logic [4:0] rounding;
 
   assign widened = 14'(sum_second);
+  assign rounding = {~sum_second[8], {4{sum_second[8]}}};
   // shifted rows, one for each strength bit
   assign product = (widened & {14{strength[0]}}) + ((widened & {14{strength[1]}}) <<< 1)
-                 + ((widened & {14{strength[2]}}) <<< 2) + ((widened & {14{strength[3]}}) <<< 3) + 14'sd16;
+                 + ((widened & {14{strength[2]}}) <<< 2) + ((widened & {14{strength[3]}}) <<< 3)
+                 + 14'(rounding);
   assign offset = 8'(product >>> 5);
 
 endmodule

@@ -394,6 +394,7 @@ module ilf_tb;
     completing_rank = rank;
     source = beat_position[index];
     window_of(source, rank, row, col);
+    note_rounding_output(source.picture, row, col, item.data[59:0]);
     latency = int'(item.cycle - beat_cycle[index]);
     if (latency > latency_max) latency_max = latency;
 
@@ -1216,6 +1217,7 @@ module ilf_tb;
   // runs
   `include "ilf_tb_runs.svh"
   `include "ilf_tb_runs_classes.svh"
+  `include "ilf_tb_runs_rounding.svh"
 
   longint watchdog_cycles = 0;
 
@@ -1252,12 +1254,14 @@ module ilf_tb;
       "classes_early_word": run_classes_early_word();
       "classes_core_reset": run_classes_core_reset();
       "classes_stalls": run_classes_stalls();
+      "classes_rounding": run_classes_rounding();
       "classes": begin
         run_classes_picture_start();
         run_classes_early_word();
         run_classes_mixed();
         run_classes_stalls();
         run_classes_core_reset();
+        run_classes_rounding();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

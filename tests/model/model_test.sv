@@ -180,6 +180,37 @@ module model_test;
     foreach (neighbour[i]) neighbour[i] = 480;
     check("bif min", ilf_model::bilateral_offset(500, neighbour, present, 63, 15), -54);
 
+    // rounding half away from zero
+    check("round -1740", ilf_model::bilateral_round(-1740), -54);
+    check("round -720", ilf_model::bilateral_round(-720), -23);
+    check("round -240", ilf_model::bilateral_round(-240), -8);
+    check("round -49", ilf_model::bilateral_round(-49), -2);
+    check("round -48", ilf_model::bilateral_round(-48), -2);
+    check("round -47", ilf_model::bilateral_round(-47), -1);
+    check("round -17", ilf_model::bilateral_round(-17), -1);
+    check("round -16", ilf_model::bilateral_round(-16), -1);
+    check("round -15", ilf_model::bilateral_round(-15), 0);
+    check("round -1", ilf_model::bilateral_round(-1), 0);
+    check("round 0", ilf_model::bilateral_round(0), 0);
+    check("round 1", ilf_model::bilateral_round(1), 0);
+    check("round 15", ilf_model::bilateral_round(15), 0);
+    check("round 16", ilf_model::bilateral_round(16), 1);
+    check("round 17", ilf_model::bilateral_round(17), 1);
+    check("round 47", ilf_model::bilateral_round(47), 1);
+    check("round 48", ilf_model::bilateral_round(48), 2);
+    check("round 49", ilf_model::bilateral_round(49), 2);
+    check("round 240", ilf_model::bilateral_round(240), 8);
+    check("round 720", ilf_model::bilateral_round(720), 23);
+    check("round 1740", ilf_model::bilateral_round(1740), 54);
+
+    // sum 16 and its mirror, at strengths 1 and 3
+    neighbour = '{524, 492, 516, 484, 524, 476, 508, 468, 524, 508, 516, 492};
+    check("bif sum 16 s1", ilf_model::bilateral_offset(500, neighbour, present, 63, 1), 1);
+    check("bif sum 16 s3", ilf_model::bilateral_offset(500, neighbour, present, 63, 3), 2);
+    neighbour = '{476, 508, 484, 516, 476, 524, 492, 532, 476, 492, 484, 508};
+    check("bif sum -16 s1", ilf_model::bilateral_offset(500, neighbour, present, 63, 1), -1);
+    check("bif sum -16 s3", ilf_model::bilateral_offset(500, neighbour, present, 63, 3), -2);
+
     // sao edge categories
     offset = '{-5, -2, 3, 7};
     check("edge -2", ilf_model::sao_edge_offset(100, 101, 102, offset), -5);
