@@ -45,28 +45,3 @@ equiv_verdict = grep -h "Verdict" $(1)/$(2).out
 
 # a bad netlist has to end in a difference at port $(3), never in no answer
 equiv_differs = $(call equiv_prove,$(1),$(2)); test $$? -eq 1 && grep -q "Found difference for PO: $(3) " $(1)/$(2).out
-
-# Job $(2)_$(3) in folder $(1) compares in/$(2).v with in/$(3).v register by
-# register (registers paired by name, strict), with the libraries listed in
-# $(4) and the pulse rule off as above.
-define equiv_paired_job
-printf '%s\n' \
-  "input_paths: ['in/$(2).v', 'in/$(3).v']" \
-  "verilog_design1_top: '$(EQUIV_TOP)'" \
-  "verilog_design2_top: '$(EQUIV_TOP)'" \
-  "liberty_files: $(call yaml_list,$(file < $(4)))" \
-  "registers: paired" \
-  "clock: $(call yaml_list,$(EQUIV_CLOCKS))" \
-  "control_rule: off" \
-  "clock_gates: as_enables" \
-  "constants: $(call yaml_map,$(EQUIV_CONSTANTS))" \
-  "threads: $(THREADS)" \
-  "budget_wall_s: $(EQUIV_WALL_SECONDS)" \
-  "budget_rss_gb: $(EQUIV_MEMORY_GB)" \
-  "report_json: '$(2)_$(3).json'" \
-  "log_file: '$(2)_$(3).log'" > $(1)/$(2)_$(3).yaml
-endef
-
-# a bad netlist has to end in a difference at a register of $(3)
-equiv_paired_differs = $(call equiv_prove,$(1),$(2)); test $$? -eq 1 \
-  && grep -q "Found difference" $(1)/$(2).out && grep -q "$(3)" $(1)/$(2).out
