@@ -1,7 +1,6 @@
 THREADS ?= 8
 BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
-# a functional ECO builds from the design description of its patched copy
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/ilf.toml
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -17,7 +16,6 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc cons
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/equiv.mk
--include flow/functional_eco.mk
 
 .PHONY: signoff picture picture-case synth floorplan place early check-floorplan check-floorplan-case power-sources test FORCE
 
@@ -36,9 +34,6 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	$(call synthesize,$@,$(BUILD),$(RTL_FILES)) > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; false)
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/1_synth.log || true
 
-# The layout stages are the frozen design's. A functional ECO (ECO_FROM set)
-# makes its final layout from the frozen one instead.
-ifeq ($(ECO_FROM),)
 # floorplan: outline, scan swap, macros, pins, power grid
 $(BUILD)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl $(wildcard flow/scan_swap.tcl) $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -70,7 +65,6 @@ $(BUILD)/place.sum: $(BUILD)/2_4_pdn.odb flow/place.tcl flow/port_registers.tcl 
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/place.tcl,$(BUILD)/3_place.log)
-endif
 
 # supply sources for the drop analysis
 power-sources: $(BUILD)/2_4_pdn.def
@@ -80,8 +74,7 @@ power-sources: $(BUILD)/2_4_pdn.def
 early: $(BUILD)/3_place.def
 	signoff run signoff/ilf.toml --early $< --out $(SIGNOFF_OUT)/early
 
-FLOORPLAN_DEF ?= $(BUILD)/3_place.def
-check-floorplan: $(FLOORPLAN_DEF) $(BUILD)/scan_chains.txt
+check-floorplan: $(BUILD)/3_place.def $(BUILD)/scan_chains.txt
 	python3 scripts/check_floorplan.py $< flow/settings.tcl constraints/pin_order.txt $(BUILD)/scan_chains.txt
 
 check-floorplan-case:
@@ -91,9 +84,9 @@ check-floorplan-case:
 	  > $(BUILD)/supply_strap_m5.txt
 	grep -q "^FAIL supply_on_signal_layers: 2 supply wires on signal layers, longest 100.00 um" $(BUILD)/supply_strap_m5.txt
 
-# CI: the sign-off's bench checks go beside the build of both layouts and
-# their checks, which take about as long
-.PHONY: test test-bench test-layout test-frozen test-eco
+# CI: the sign-off's bench checks go beside the build of the layout, and the
+# layout's checks follow it
+.PHONY: test test-bench test-layout
 
 test:
 	$(MAKE) -k -j 2 test-bench test-layout
@@ -103,19 +96,11 @@ test-bench:
 
 test-layout:
 	$(MAKE) $(FLOW_TARGET)
-	$(MAKE) -k -j 2 test-eco test-frozen
-
-test-frozen:
 	$(MAKE) early
 	signoff run signoff/ilf.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case
 	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-cases
-
-# the functional ECO on the frozen layout, and its netlist proved against the patched RTL
-test-eco: eco-src
-	$(ECO_MAKE) final gds
-	$(ECO_MAKE) equiv eco-equiv-case
 
 # layout picture for the README, coloured by unit
 LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -133,17 +118,15 @@ picture-case:
 	grep -q "^FAIL picture_unknown: 4 of 8 placed cells" $(BUILD)/checks/picture_unassigned.txt
 	grep -q "^FAIL picture_count: 7 cells in the table, 8 placed in the DEF" $(BUILD)/checks/picture_unassigned.txt
 
-# the whole sign-off from a clean checkout, of the frozen design and of the
-# functional ECO, then the project's own checks on both
+# the whole sign-off from a clean checkout, then the project's own checks and
+# the power runs on the result
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release holds the release bars)
-# One sign-off runs at a time; the other design's build and checks go beside it.
 SIGNOFF_FLAGS ?=
-SIGNOFF_NAME ?= ilf
 
 .PHONY: signoff signoff-run own-checks power-runs power-checks
 
 signoff-run: final gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ilf
 
 own-checks: views
 	$(MAKE) equiv scan-sim check-floorplan check-views check-bench-rules check-reset-x check-slvt check-gated
@@ -154,17 +137,11 @@ power-runs: final
 power-checks: power-runs
 	$(MAKE) check-power-ratio power-breakdown port-timing
 
-# Both layouts are built first with the usual threads; the checks beside a
-# sign-off run take fewer.
-SIDE_THREADS ?= 4
-
-ifeq ($(ECO_FROM),)
 # Every phase runs, and a miss in one fails the target at the end.
-signoff: final gds views eco-views
+signoff: final gds views
 	status=0; \
-	$(MAKE) -k -j 2 signoff-run eco-own-checks THREADS=$(SIDE_THREADS) || status=1; \
-	$(MAKE) -k -j 2 eco-signoff-run own-checks THREADS=$(SIDE_THREADS) || status=1; \
-	$(MAKE) -k -j 2 power-runs eco-power-runs || status=1; \
-	$(MAKE) -k power-checks eco-power-checks || status=1; \
+	$(MAKE) -k signoff-run || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k power-runs || status=1; \
+	$(MAKE) -k power-checks || status=1; \
 	exit $$status
-endif

@@ -17,7 +17,6 @@ VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef .v .spef _pins.txt) \
   $(foreach mode,$(VIEW_MODES),$(BUILD)/views/ilf_$(mode).sdc $(BUILD)/views/ilf_$(mode)_ss.lib $(BUILD)/views/ilf_$(mode)_ff.lib)
 views: $(VIEWS)
 
-ifeq ($(ECO_FROM),)
 # clock tree
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl flow/port_registers.tcl $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -45,7 +44,6 @@ $(BUILD)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON) FORCE
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc &: $(BUILD)/final.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/final.tcl,$(BUILD)/6_final.log)
-endif
 
 # The technology file names its LEFs relative to the DEF, and a GDS streamed
 # with the wrong ones loses its vias with only a warning, so each run writes

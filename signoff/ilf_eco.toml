@@ -1,170 +1,0 @@
-# Release 1.1: the functional ECO of the bilateral offset's rounding on the
-# frozen design's final layout. Apart from the design description, [files],
-# [frozen] and the goals, every table below is the frozen design's, as in
-# signoff/ilf.toml. signoff/ilf_eco_frozen.toml says what the ECO leaves as it
-# was in the frozen final layout.
-include = ["signoff/ilf.limits.toml", "signoff/ilf_power.toml", "signoff/ilf_eco_frozen.toml"]
-design = "build/ilf_eco/design.json"
-
-[vars]
-workload = "test=workload"
-
-[power]
-workload = "$workload"
-# the sustained part of each run, after the ring has configured the block
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
-
-# after a functional change, the resynthesized patched RTL
-[files]
-synth = "build/ilf_eco/1_synth.v"
-def = "build/ilf_eco/6_final.def"
-gds = "build/ilf_eco/6_final.gds"
-
-
-# Bounds on the change, from the synthesized cones (the ECO's run record
-# derives them): 667 new gates, whose repair may add half as many again; 614
-# frozen gates that only the replaced cones read, with the quarter more that
-# repair gave the frozen design; no frozen cell moved or resized; 939 nets
-# that the cones touch, twice over for the neighbours that the router moves,
-# and one for each of up to 333 repair buffers.
-[[goal]]
-figure = "cells_added"
-max = 1000
-
-[[goal]]
-figure = "cells_removed"
-max = 768
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2211
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ilf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ilf_shift.sdc"]
-
-# ports that the specification leaves to the project
-[[timing.port]]
-name = "clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_rst_n"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_en"
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.3]
-load_ff = 10
-
-# shift budgets: the wide interfaces keep their functional ones, and scan has 4 ns
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 0.267]
-output_ns = [0.0, 0.267]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "par_*"
-modes = ["shift"]
-input_ns = [0.0, 0.367]
-output_ns = [0.0, 0.367]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-load_ff = 10
-
-# the kit's models OR the write data into the array; ours write it
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into eight chains after the first placement"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset enters a three-stage synchronizer in each clock domain"
-
-# ring and core handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_config.u_ring_node.request"]
-reason = "four-phase request, synchronized by u_config.u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_config.u_config.acknowledge"]
-reason = "four-phase acknowledge, synchronized by u_ring_node.u_acknowledge_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_config.u_ring_node.request_address", "u_ring_config.u_ring_node.request_data", "u_ring_config.u_ring_node.request_write", "u_ring_config.u_config.response_status", "u_ring_config.u_config.response_data"]
-reason = "address, data and direction are held while the request is high, and the status and read data while the acknowledge is high"
-
-# the parameter word's reserved bits and the QP bits below the band are part of the interface
-[[allow]]
-what = "unread_input"
-names = ["par_data[0]", "par_data[1]", "par_data[2]", "par_data[44]", "par_data[45]", "par_data[46]", "par_data[47]", "par_data[48]", "par_data[49]", "par_data[50]", "par_data[51]", "par_data[52]", "par_data[53]", "par_data[54]", "par_data[55]", "par_data[56]", "par_data[57]", "par_data[58]", "par_data[59]", "par_data[60]", "par_data[61]", "par_data[62]", "par_data[63]"]
-reason = "the bilateral weights use only the QP band (QP >> 3), and bits 63:44 of the parameter word are reserved"
