@@ -24,44 +24,17 @@ half away from zero, ``bif = sgn(p) * ((|p| + 16) >> 5)`` with ``p = sum *
 strength``, where releases 1.0 and 1.0.1 computed ``(p + 16) >> 5``. The two
 differ by one where ``p`` is negative and 16 more than a multiple of 32 (-16,
 -48 and so on), so a decoder model for the chip must follow the release that
-it is built with. The specification of release 1.1 is the one that
-``make eco-src`` writes to ``build/ilf_eco/src/doc/specification.rst``, which
-is the specification of this folder with ``eco/rounding.patch`` applied.
+it is built with. The specification in this folder gives the rounding of
+release 1.1 and how the earlier releases differ (see Juliett-ILF
+specification, Bilateral offset).
 
-The change is a functional ECO on the final layout of release 1.0.1. Outside
-the 48 replaced next-state cones every cell keeps its place, and the clock
-tree, the ports, the pins and their order, the outline and the power grid are
-those of 1.0.1. What the chip takes from each release:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 28 50
-
-   * - view
-     - release 1.1
-     - compared with 1.0.1
-   * - layout (``ilf.gds``)
-     - new
-     - the replaced cones' cells and the rerouted nets differ
-   * - abstract (``ilf.lef``) and pin order (``ilf_pins.txt``)
-     - unchanged
-     - equal byte for byte to those of 1.0.1, so floorplan and routing of the
-       chip need no change
-   * - timing models, four ``.lib`` files
-     - new
-     - arcs are re-extracted from the ECO's layout; take the 1.1 models with
-       the 1.1 layout
-   * - netlist, parasitics
-     - new
-     - the 48 cones differ; every other cell and port is as in 1.0.1
-   * - constraints, two ``.sdc`` files
-     - new
-     - written from the same source constraints; the reference register that
-       they name may differ, since it is chosen from the ECO's extraction
-
-``make eco-views`` writes the release's views into ``build/ilf_eco/views``,
-and ``make eco-own-checks`` runs ``check-views`` on them with the other
-project checks.
+Release 1.1 (commit 84d9745) was a functional ECO on the final layout of
+release 1.0.1: outside the 48 replaced next-state cones every cell kept its
+place, its abstract and pin order were those of 1.0.1 byte for byte, and its
+layout, netlist, parasitics, timing models and constraints were new. The main
+line builds the same function through the normal flow, from synthesis on, so
+every view of the next release comes from a new layout, with the pins in the
+frozen order.
 
 Hand-off views
 ==============

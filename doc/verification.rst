@@ -165,10 +165,10 @@ The window unit stops the clocks of the neighbour registers that no filter of
 the CTU reads, so such a register can hold a sample of an older CTU or picture,
 which only the filters' edge class and direction selection keep out of the
 result. The bench run classes (seed 21, about 8 s) changes the filters from
-one CTU to the next in the five parts below, in the order picture start,
-early word, mixed, stalls and core reset. Each part is also a run of its own
-(``+test=classes_mixed`` and so on, with the seeds given), which sign-off does
-not list. Every output beat is checked against the model as in the other
+one CTU to the next in the six parts below, in the order picture start,
+early word, mixed, stalls, core reset and rounding. Each part is also a run
+of its own (``+test=classes_mixed`` and so on, with the seeds given), which
+sign-off does not list. Every output beat is checked against the model as in the other
 runs, and each part also checks that all 64 output beats of each group row of
 its finished pictures matched.
 
@@ -209,6 +209,22 @@ whenever the next input beat is in the last group row of a CTU or in the first
 16 beats of the next. Every output beat without a stall must meet the
 ten-cycle latency limit, and ``ctu_cycles`` must stay at 4,300 or below in spite
 of the stalls.
+
+The run classes_rounding is the directed check of the bilateral offset's
+rounding (Specification, Bilateral offset): two one-CTU pictures at QP band 6
+or 7, with strengths 1 and 15, whose diamonds give ``p`` the values 0, +-1,
++-15, +-16, +-17, +-47, +-48, +-49 and, at strength 15, +-240, +-720 and
++-1740 (the largest that the weight tables reach, 4 x (13 + 9 + 7) x 15) in
+each of the six lanes, each diamond beside its mirror image. The bench
+recomputes each diamond's ``p`` from the samples with the model's terms, fails
+for every lane and value never reached, and requires each mirror pair to give
+offsets of equal size and opposite sign at the output. The model's own test
+holds the rounding's worked values. Run once on the RTL of release 1.0.1, which
+rounds the other way, the check failed as it should: the directed pictures
+alone gave 98 failures and 54 of 78 mirror pairs equal, the whole ``classes``
+run 4,306 failures, and the model test with the old rounding 6 failures
+(runs/r18). It keeps every neighbour inside the CTU and directs only strengths
+1 and 15; other strengths and CTU borders rest on the random runs.
 
 Gate and line-buffer rules
 --------------------------
@@ -461,8 +477,6 @@ CI runs ``make test``, which runs these in turn:
 - the equivalence proof of the final netlist against the RTL
 - the floorplan check, the scan shift simulation, the four-state check, the
   SLVT and gated shares, and the failing case of each project script
-- beside the last four, the ECO of release 1.1 on the final layout, its
-  two-step equivalence proof and the proof's failing case
 
 Three equivalence checks cover the netlists, and they differ in reach.
 Sign-off's ``rtl`` check compares the synthesized netlist with the RTL and its
@@ -478,57 +492,29 @@ pins, and its proof is complete: it passes only on the verdict EQUIVALENT,
 and an undecided point fails it.
 
 ``make signoff`` runs outside CI. It rebuilds every stage to GDS and the
-hand-off views of the frozen design and of the ECO, runs the whole sign-off of
-each, one at a time, and runs the project's scripts on both, the power ratios
-included. Misses that may land stand in
-``signoff/pending`` with their figures.
+hand-off views, runs the whole sign-off, then the project's scripts, then the
+power runs and the power ratios. Every phase runs, and a miss in any fails the
+target at the end. Misses that may land stand in ``signoff/pending`` with
+their figures.
 
-Release 1.1: the functional ECO
-===============================
+Release 1.1
+===========
 
-Release 1.1 rounds the bilateral offset half away from zero (see Integration,
-Release 1.1). The change to the RTL, the model, the testbench and the
-specification stands in ``eco/rounding.patch``, which ``make eco-src``
-applies to a copy in ``build/ilf_eco/src``; ``build/ilf_eco/design.json``
-points sign-off at that copy. ``signoff/ilf_eco.toml`` signs the ECO off with
-the same locked limits, the frozen design's tables, a ``[frozen]`` table
-(``signoff/ilf_eco_frozen.toml``) and goals on the size of the change.
-
-Changed registers. ``scripts/eco_cones.py`` simulates the frozen and the
-patched synthesized netlists on the same 65,536 random values of every
-register, clock gate, macro and input port, with the cells' Liberty
-functions, and compares every register, clock-gate and macro input and every
-output port. 48 of 64,611 differ: the eight bilateral bits of ``lane_out`` in
-each of the six lanes. Synthesis restructured 14,863 further cones that give
-the same values. The patterns settle nothing alone: the proof below does.
-
-Equivalence. The ECO's netlist keeps the frozen synthesis's logic outside the
-new cones, which the patched synthesis's hints do not describe, and a direct
-proof against the patched RTL had not ended after 12 minutes. ``make equiv``
-in the ECO's build (``$(ECO_MAKE) equiv``) therefore proves in two steps, each
-complete only on the verdict EQUIVALENT: the patched RTL against its
-synthesis, with the hints, and that synthesis against the ECO's final
-netlist with registers paired by name, in strict mode. ``eco-equiv-case``
-turns one XOR of the new cones into an XNOR, and the second step must find a
-difference at a ``lane_out`` register; it does. Before its reuse test, the
-second step found lane 0's cone joined to a frozen gate that the frozen
-flow's repair had turned into its complement.
-
-Testbench. The patch adds a directed check to the ``classes`` run: two
-one-CTU pictures at QP band 6 or 7, with strengths 1 and 15, whose diamonds
-give ``p`` the values 0, +-1, +-15, +-16, +-17, +-47, +-48, +-49 and, at
-strength 15, +-240, +-720 and +-1740 (the largest that the weight tables
-reach, 4 x (13 + 9 + 7) x 15) in each of the six lanes, each diamond beside
-its mirror image. The bench recomputes each diamond's ``p`` from the samples
-with the model's terms, fails for every lane and value never reached, and
-requires each mirror pair to give offsets of equal size and opposite sign at
-the output. The model's own test gains the rounding's worked values. The run
-on the frozen RTL, made once, failed: the directed pictures alone gave 98
-failures and 54 of 78 mirror pairs equal, the whole ``classes`` run 4,306
-failures, and the model test with the old rounding 6 failures.
-
-The directed check keeps every neighbour inside the CTU and directs only
-strengths 1 and 15; other strengths and CTU borders rest on the random runs.
+Release 1.1 made the rounding change (see Integration, Release 1.1) as a
+functional ECO on the final layout of release 1.0.1, from a patched copy of
+the RTL, model, testbench and specification. Its sign-off configuration held
+it to the same locked limits and the frozen design's tables, to a table of
+what the ECO had to leave as it was, and to goals on the size of the change.
+Simulating the frozen and the patched synthesized netlists on 65,536 random
+values with the cells' Liberty functions found 48 of 64,611 register,
+clock-gate, macro and port inputs changed, the eight bilateral bits of
+``lane_out`` in each of the six lanes. Its equivalence proof had two steps,
+each complete only on the verdict EQUIVALENT: the patched RTL against its
+synthesis with the hints, and that synthesis against the ECO's final netlist
+with registers paired by name, whose failing case had to end in a difference
+at a ``lane_out`` register. Run r18 records these checks. The main line now
+carries the change in its RTL, model, testbench and specification, and the
+proof of the final netlist against the RTL covers it as any other function.
 
 Status
 ======
