@@ -11,7 +11,7 @@ SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,sl
 include tools/tools.mk
 
 STAMP := scripts/stamp.sh
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc constraints/ilf.sdc tools/tools.mk
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/ilf_flow.sdc constraints/ilf.sdc tools/tools.mk tools/layout_options.tcl
 
 -include flow/backend.mk
 -include flow/checks.mk

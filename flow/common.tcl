@@ -1,4 +1,10 @@
 source flow/settings.tcl
+
+# options that only some routers take, from the tools' own file
+set tree_options {}
+if {[info exists ::env(ILF_LAYOUT_OPTIONS)]} {
+  source $::env(ILF_LAYOUT_OPTIONS)
+}
 set build [expr {[info exists ::env(ILF_BUILD)] ? $::env(ILF_BUILD) : "build/ilf"}]
 
 proc read_libraries {} {

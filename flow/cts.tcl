@@ -59,8 +59,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew \
-  -latency_as_skew
+  {*}$tree_options
 
 # returns the nets below a net, through clock buffers alone, that reach registers
 proc clock_leaf_nets {net} {
