@@ -129,13 +129,13 @@ signoff-run: final gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ilf
 
 own-checks: views
-	$(MAKE) equiv scan-sim check-floorplan check-views check-bench-rules check-reset-x check-slvt check-gated
+	$(MAKE) equiv scan-sim check-floorplan check-views check-lef-pins check-bench-rules check-reset-x check-slvt check-gated
 
 power-runs: final
 	$(MAKE) -j 3 check-power-runs
 
 power-checks: power-runs
-	$(MAKE) check-power-ratio power-breakdown port-timing
+	$(MAKE) check-power-ratio power-breakdown port-timing clock-tree
 
 # Every phase runs, and a miss in one fails the target at the end.
 signoff: final gds views

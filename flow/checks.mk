@@ -118,7 +118,7 @@ check-power-ratio-case:
 	  > $(CHECKS)/power_ratio_swapped.txt
 	grep -q "not on test=idle" $(CHECKS)/power_ratio_swapped.txt
 
-check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case \
+check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case check-lef-pins-case \
   check-bench-rules-case
 
 # hand-off views, opened as the chip's integration opens them
@@ -193,3 +193,48 @@ port-timing: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	    $(call run_layout,scripts/port_timing.tcl,$(CHECKS)/port_timing_$$corner.log) || exit 1; \
 	  grep "^ports " $(CHECKS)/port_timing_$$corner.log; \
 	done
+
+# the abstract's outline and pins against those of release 1.0.1, byte for byte
+.PHONY: check-lef-pins check-lef-pins-case
+
+check-lef-pins: $(BUILD)/views/ilf.lef
+	python3 scripts/lef_pins.py check constraints/ilf_pins.txt $<
+
+check-lef-pins-case:
+	mkdir -p $(CHECKS)
+	! python3 scripts/lef_pins.py check constraints/ilf_pins.txt tests/cases/lef_pin_moved/ilf.lef > $(CHECKS)/lef_pin_moved.txt
+	grep -q "^  in_data\[0\]: differs from the reference, first shape now 0 315.888 0.084 315.912" $(CHECKS)/lef_pin_moved.txt
+	grep -q "^  in_data\[1\]: missing" $(CHECKS)/lef_pin_moved.txt
+
+# clock tree figures of a stage (TREE_STAGE), with the power of the sign-off
+# workload and idle runs on the final layout
+.PHONY: clock-tree power-estimate
+TREE_STAGE ?= 6_final
+
+clock-tree: $(BUILD)/$(TREE_STAGE).odb
+	mkdir -p $(CHECKS)
+	TREE_STAGE=$(TREE_STAGE) TREE_TABLE=$(CHECKS)/tree_$(TREE_STAGE).tsv ILF_BUILD=$(BUILD) \
+	  $(call run_layout,scripts/clock_tree_report.tcl,$(CHECKS)/tree_$(TREE_STAGE).log)
+	python3 scripts/clock_tree_report.py $(CHECKS)/tree_$(TREE_STAGE).tsv --latency $(CHECKS)/tree_$(TREE_STAGE).log \
+	  $(if $(filter 6_final,$(TREE_STAGE)),--def $(BUILD)/6_final.def) \
+	  $(if $(wildcard $(CHECKS)/power_breakdown/workload.tsv),--power $(CHECKS)/power_breakdown/workload.tsv) \
+	  > $(CHECKS)/clock_tree_$(TREE_STAGE).txt || (cat $(CHECKS)/clock_tree_$(TREE_STAGE).txt; false)
+	cat $(CHECKS)/clock_tree_$(TREE_STAGE).txt
+
+# power of a stage before routing (ESTIMATE_STAGE), with the activity of the
+# sign-off power runs of an earlier layout (ESTIMATE_RUNS), by unit and kind
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_RUNS ?= $(SIGNOFF_OUT)
+ESTIMATE := $(CHECKS)/estimate_$(ESTIMATE_STAGE)
+
+power-estimate: $(BUILD)/$(ESTIMATE_STAGE).odb
+	mkdir -p $(ESTIMATE)
+	for run in $(POWER_RUNS); do \
+	  ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_RUN=$(ESTIMATE_RUNS)/power-$$run ESTIMATE_TABLE=$(ESTIMATE)/$$run.tsv \
+	    ESTIMATE_LIBS="$(POWER_LIBRARIES)" ILF_BUILD=$(BUILD) \
+	    $(call run_layout,scripts/power_estimate.tcl,$(ESTIMATE)/$$run.log) & \
+	done; wait
+	for run in $(POWER_RUNS); do grep -q "^ESTIMATE " $(ESTIMATE)/$$run.log || { tail -20 $(ESTIMATE)/$$run.log; exit 1; }; done
+	python3 scripts/power_breakdown.py --netlist $(ESTIMATE)/workload.tsv.v --libraries $(POWER_LIBRARIES) --work $(ESTIMATE) \
+	  --tables $(foreach run,$(POWER_RUNS),$(run)=$(ESTIMATE)/$(run).tsv) > $(ESTIMATE).txt || (cat $(ESTIMATE).txt; false)
+	cat $(ESTIMATE).txt

@@ -193,6 +193,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the routed netlist")
     parser.add_argument("--libraries", nargs="+", required=True, help="standard-cell Liberty at TT")
     parser.add_argument("--work", required=True, help="folder for the split tables")
+    parser.add_argument("--tables", action="store_true",
+                        help="each run is NAME=TABLE, an instance table written before (power_estimate.tcl)")
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of each sign-off power run")
     arguments = parser.parse_args()
 
@@ -201,14 +203,19 @@ def main():
     clocks = clock_units(instances, loads)
     os.makedirs(arguments.work, exist_ok=True)
 
+    tables = {}
+    if arguments.tables:
+        for item in arguments.runs:
+            name, _, table = item.partition("=")
+            tables[name] = split(read_table(table), instances, units, clocks)
+
     # one OpenROAD session a run, side by side
     jobs = {}
-    for item in arguments.runs:
+    for item in ([] if arguments.tables else arguments.runs):
         name, _, folder = item.partition("=")
         table = os.path.join(arguments.work, f"{name}.tsv")
         log = os.path.join(arguments.work, f"{name}.log")
         jobs[name] = (start_tcl(folder, arguments.libraries, table, log), table, log, folder)
-    tables = {}
     for name, (job, table, log, folder) in jobs.items():
         if job.wait() != 0 or "BREAKDOWN " not in open(log).read():
             fail(f"the power split of {folder} did not finish, see {log}")
