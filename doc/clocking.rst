@@ -337,8 +337,11 @@ buffer entries                                        group's gate
 input register                          1             a transfer
 parameter queue                         1             the queue is free
 line-buffer requests and read data      1 a register  its load
+SRAM macros                             1 an SRAM     an access
 output FIFO entries, output register    1 an entry    push, or load of the output
-configuration registers                 1 a register  write or reset
+configuration registers, all            1             an applied ring write, or reset
+configuration registers                 1 a register  write or reset, below the gate
+                                                      of all
 crossing, both sides                    1 a register  a new request, an answer
 ring node stages                        1 a stage     a flit in the stage
 ======================================= ============= ==================================
@@ -368,8 +371,15 @@ A filter is disabled for a CTU when its enable in the parameter word is clear.
 A bilateral filter of strength 0 and an SAO filter of type off count as
 disabled too. The clock of a disabled filter is stopped, its registers hold,
 its logic does not toggle, and its offset enters the sum as zero. The
-flip-flops left ungated are the handshakes, synchronizers, stage valids, FIFO
-pointers and counters, the CC-SAO read flags and the sequencer state.
+flip-flops left ungated are the handshakes, synchronizers, FIFO pointers and
+counters, the window's fill state, the stage valids, the CC-SAO read flags,
+the line-buffer readers' control and the sequencer state.
+
+An SRAM's clock runs only in a cycle with an access (and in shift, through
+``SE``). A macro that is not clocked holds its read data, where a clocked macro
+without a chip enable makes it unknown. No output depends on that difference,
+because every reader takes the read data only in the cycle after its own
+access.
 
 The gated share is 99.58% (30,340 of 30,467 flip-flops) on the synthesized and
 the final netlist of commit ae4cb52, which r13 built. The 127 ungated
@@ -407,14 +417,18 @@ Clock tree
 
 The tree is built from LVT buffers, a ``BUFx16f_ASAP7_75t_L`` at the root
 and ``BUFx12`` and ``BUFx12f`` below it, with a skew bound of 25 ps and
-clusters of at most 30 sinks within 50 um. The SRAM clock pins are taken off
-the clock net before the tree is built, because a separate tree for the macros
-would arrive far from the registers that launch and capture the SRAM paths.
-Afterwards each SRAM pin gets a leaf buffer of its own, of the same type as the
-nearest register leaf's and fed from the same net, and placed beside the macro
-on its pin side. The SRAMs then arrive with the registers around them. Clock
-wires are estimated on M5, because the kit's default clock wire resistance is
-far above that of the layers the clock uses.
+clusters of at most 30 sinks within 50 um. Each SRAM clock pin is driven from
+its own clock gate through a ``BUFx6f_ASAP7_75t_L`` placed beside the macro on
+its pin side. The buffer is put in before the tree is built and kept as it
+is, so the tree builder balances the gate, the buffer and the macro pin like
+any gated branch. Without the buffer the tree builder leaves a net with one
+macro pin unbuffered, and the gate alone drove the 25 fF pin with an edge of
+over 200 ps. An SRAM on the free clock would still be taken off the clock net
+before the tree is built and hung on a leaf buffer of its own after it,
+because a separate tree for the macros would arrive far from the registers
+that launch and capture the SRAM paths. Clock wires are estimated on M5,
+because the kit's default clock wire resistance is far above that of the
+layers the clock uses.
 
 Sign-off holds every clock pin to 60 ps at TT. Until r07 the SRAM pins were
 hung on the nearest register leaf, and each run had a few flip-flops over that
@@ -436,3 +450,113 @@ worst clock pin slew at TT      68.8 ps   67.2 ps
 
 No whole sign-off run has yet checked the 40 ps bound, the parameter gate
 change or the ``scan_out`` budget in functional mode.
+
+Power recovery
+==============
+
+Release 1.2 keeps the function, pins, outline and port budgets of release 1.1
+and lowers the standard-cell power. The reference is the 1.1 function built
+by the 1.1 flow (run r20). Its three sign-off power runs on the routed layout
+give the power below, split by ``make power-breakdown``.
+
+===================== ======== ===== ========
+kind, mW              workload idle  SAO-only
+===================== ======== ===== ========
+clock tree buffers    8.020    3.165 5.846
+clock gates           0.466    0.126 0.307
+flip-flop clock pins  4.950    0.237 2.294
+flip-flop data        3.731    0.027 1.860
+logic                 12.685   0.000 3.143
+hold buffers          0.243    0.000 0.182
+leakage               0.155    0.216 0.203
+total                 30.250   3.771 13.833
+===================== ======== ===== ========
+
+In idle every clock gate but the parameter queue's is closed, and 3.08 mW of
+the 3.17 mW of clock buffers is the ungated trunk (``make clock-tree``): 182
+buffers and 5.0 mm of wire that carry the clock to 230 gates, 127 flip-flops
+and 16 SRAM clock pins at the 350 ps latency of the gated registers. Shared
+out by the sinks below each trunk buffer, the trunk spends 1.13 mW on the
+ungated flip-flops, 0.55 mW on the SRAM pins (25 fF each, on buffers of their
+own), 0.23 mW on the 44 gates of the configuration registers, which sit in
+one patch of about 31 x 24 um and open only for a ring write, and 1.17 mW on
+the other gates. It costs the same in every run, so it is most of idle and a
+tenth of full load.
+
+Each lever was judged on a placed layout with its clock tree, with the
+activity of r20's three power runs (``make power-estimate``). Registers and
+clock gates keep their names from synthesis, so the runs' activity lands on
+them, and the tree and the logic between them take it from there. On r20's
+own tree the estimate gave 30.23, 3.77 and 14.12 mW. It follows the tree and
+the gates closely, but not the logic of a new synthesis, whose cells have new
+names, so a lever that changes the RTL was measured again by the sign-off
+power runs on its routed layout.
+
+The levers taken:
+
+- A clock gate in each SRAM wrapper, enabled by the access. The trunk then
+  sees a 2.2 fF gate pin for each 25 fF macro pin, and the macro is clocked
+  only in the cycles with an access. The SRAMs' own power falls with it, from
+  about 104 to 62 mW at full load and 39 mW idle (an estimate from their
+  typical view, outside the shares).
+- One gate over all configuration registers, enabled by an applied ring write
+  or the core reset, above the gate of each register. The trunk reaches one
+  gate pin in the configuration patch instead of 44.
+- The delay cells ``HB1xp67`` to ``HB4xp67`` (RVT) for hold repair, which the
+  kit's bar on the smallest cells had kept out. ``HB4xp67`` gives about twice
+  the delay of a ``BUFx4`` for the same area at SS. The SRAM gates move the
+  macros' clocks against the registers that write them, and the hold repair
+  that followed took the cell area 48 um2 past release 1.1's. With the delay
+  cells the same placement took 2,631 hold cells against 3,167, mostly
+  HB1xp67, and 61 um2 less area (trials f3 and h3).
+- The repair on extracted wires now acts below the setup and hold margins of
+  release 1.1 (15 ps and 10 ps), not only below zero, so that the margins are
+  not given up.
+
+The two RTL changes (trial g3 of run r22) gave, by sign-off on the routed
+layout, 29.75 mW at full load, 2.87 mW idle (9.65%) and 13.22 mW SAO-only
+(44.46%), against r20's 30.25, 3.77 and 13.83 mW. The ungated trunk fell from
+182 to 126 buffers and from 3.08 to 2.21 mW.
+
+Measured and not taken (run r21, estimates at the tree stage on r20's
+placement, workload and idle against r20's 30.23 and 3.77 mW):
+
+============================================ ============== ==================================
+trial                                        workload, idle result
+============================================ ============== ==================================
+``BUFx4`` to ``BUFx12f`` in the tree list    30.95, 3.99    twice the buffers, three more
+                                                            levels, latency +44 ps
+``BUFx4`` to ``BUFx8`` only                  30.83, 3.90    latency +100 ps
+``BUFx12f`` to ``BUFx24``                    31.53, 4.06    larger cells on the same tree
+skew bound 40 ps                             30.23, 3.77    the same tree
+slew aim 55 ps                               31.56, 3.97    more buffers, latency +83 ps
+clusters of 40 within 60 um                  30.09, 3.64    a small gain alone
+clusters of 20 within 40 um                  31.19, 3.77    more leaves
+``ICGx2`` for every gate                     29.82, 3.74    tree -0.66 mW, gates +0.07 mW
+``ICGx2`` and clusters of 40                 31.06, 4.21    4,179 buffers: the two do not add
+``ICGx4`` for every gate                     29.84, 3.89    idle rose
+SRAM pins asked 15 ps early (on g5)          routed         the trunk grew to 274 buffers
+no offset for the input port registers       30.04, 3.62    flow hold 1.6 ps at the tree
+                                                            stage, so more hold padding
+downsizing for power, tree stage and routed  30.23, 3.77    every move taken back
+delay cells in the tree list                 30.23, 3.77    cells barred from use are ignored
+============================================ ============== ==================================
+
+Two more trials were routed and measured by sign-off:
+
+- The lane stage valids with the CC-SAO read flags, and the control of the two
+  line-buffer readers, behind gates of their own that open whenever one of
+  their registers would change (trial g5, on top of g3). The flip-flops' clock
+  pins drew 0.07 mW less in idle, but the new synthesis placed the design
+  otherwise and the tree builder gave the trunk 180 buffers against 126: 29.91,
+  3.29 (11.0%) and 13.67 mW. The change was left out.
+- Synthesis with a power goal (trial s1): 1.4% more cells and 96 more
+  inferred clock gates, 30.92, 4.69 (15.2%) and 14.92 mW.
+
+None of these reaches the 10% cut of full-load power that release 1.2 aims
+at. The clock tree is 8 of the 30 mW, and of the rest the bilateral filter's
+logic alone is 7.7 mW, which changes with the window data in every cycle. The
+levers above are the ones that the tree and the gating data support. The tree
+builder's trunk also moves by about 0.5 mW between placements of equal
+netlists' worth (g3 against g5), which is as large as most single levers, so
+each lever was kept only on a routed and measured layout.

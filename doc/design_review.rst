@@ -18,6 +18,15 @@ alone, and gave R13 to R21. R13 was a fault of the change's description, R14
 a gap in the bench, and the others are rules that the RTL now follows. The
 directed tests are parts of the bench run ``test=classes``.
 
+The clock gates of release 1.2 for power were reviewed before their layout,
+against the specification and the plan of the change alone, in two parts. The
+gates of the SRAMs and of all configuration registers gave R22 to R24. The
+gates of the lane valids and of the line-buffer readers' control gave R25 and
+R26, and were then left out because their routed layout drew more power (run
+r22, trial g5). No finding changed the function. The testbench of release 1.1
+is locked, so the cases are covered by its runs as they stand and by
+sign-off's checks on the new layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -132,3 +141,29 @@ directed tests are parts of the bench run ``test=classes``.
      - low
      - SAO takes band or edge from its context's type, and CC-SAO keeps its direction's pair loaded whenever it is active, edge classification on or off.
      - ``test=classes_mixed``, with CC-SAO edge classification off in one plane of each picture
+   * - R22
+     - An SRAM gate that is a sink at the registers' leaf time, with a buffer behind it, clocks the macro one gate and one buffer later, about 80 ps at SS. Read data from the macro's flat 218 ps clock-to-output then launch 80 ps later into the CC-SAO low-byte add and the line-buffer read multiplexer, and the 50 ps hold at the macro's inputs is checked against a clock 40 ps later at FF.
+     - medium
+     - The gate and its ``BUFx6f`` are in place before the tree is built, and the buffer is kept, so the tree balances the macro pin with the registers. In trial g3 the SRAM pins arrived within 325 to 428 ps at SS against a register mean of 389 ps, the worst read path had 32 ps of setup slack, the gates' enables 94 ps, and hold into the macros 82 ps.
+     - the flow's slack through the macros' read data and to the gates' enables, and sign-off slack at SS and FF
+   * - R23
+     - An SRAM gate's enable stuck at 1, the configuration gate's enable stuck at 1, or a macro's chip enable stuck at 1 behind its gate, changes no output, so such a mutant survives every run.
+     - low
+     - None. A mutant that a proof shows to change no output is replaced, and one left as a survivor is listed with its figure.
+     - sign-off's mutant check on the new RTL
+   * - R24
+     - The clocking notes still said that the SRAM clock pins leave the net and hang on leaf buffers, and the gate table had no row for the SRAMs or the gate of all configuration registers.
+     - low
+     - The clocking notes describe the new gates and the SRAM buffers.
+     - this document set
+   * - R25
+     - With the readers' control behind its gate, the case ``mutant_reader_running`` (running held at 1 in the branch where no item leaves) is never clocked after a reset, so the reader reads nothing and the line-buffer rule passes: ``check-bench-rules-case`` would fail, and sign-off's mutant on that line would change no output.
+     - medium
+     - The case would hold ``running`` at 1 through the reset instead. The gate was not taken, so the case stands as it is.
+     - ``make check-bench-rules-case``, which passed on the gated RTL with the changed case in r22
+   * - R26
+     - The clocking notes still listed the stage valids among the ungated flip-flops beside the new gate rows.
+     - low
+     - None needed, since the gates were not taken.
+     - this document set
+

@@ -162,6 +162,12 @@ of the middle band (design review R6). The west strip gives
 159.03 x 154.38 = 24,551 um2, of which the offset columns take
 26.72 x 154.38 = 4,125 um2.
 
+The placer puts the clock gate of each SRAM at the edge of its macro (for the
+CC-SAO offsets, just above it), and the buffer behind the gate stands 2 um
+off the macro on its pin side, so the 25 fF clock pin sits at the end of a
+short wire. The gate of all configuration registers lands among the 44 gates
+below it in the middle band (at 112, 119 um in run r22, trial h3).
+
 No region or fence is set in the flow. Global placement is timing driven at a
 target density of 0.70 and puts the units where their connections pull them.
 The round trip through the lanes is paid in the output stage, because each
