@@ -99,6 +99,16 @@ module ilf_config (
   assign status = ~rst_n ? REFUSED : ~mapped ? UNMAPPED : refused ? REFUSED : DONE;
   assign apply = pending & held_write & (status == DONE);
 
+  // every configuration register behind one gate, open for a write and in reset
+  logic config_clk;
+
+  ilf_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (apply | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
   // register values, forced to 0 in reset
   logic [15:0] value;
   logic [11:0] strength;
@@ -108,7 +118,7 @@ module ilf_config (
   assign value = data & {16{rst_n}};
 
   ilf_config_word #(.WIDTH(12)) u_strength (
-    .clk     (clk),
+    .clk     (config_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .write   (apply & is_strength),
@@ -126,7 +136,7 @@ module ilf_config (
       assign select = apply & is_sao & (address[5:4] == 2'(m)) & (address[3:2] == 2'(s));
 
       ilf_config_word #(.WIDTH(9)) u_setting (
-        .clk     (clk),
+        .clk     (config_clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (select & (address[1:0] == 2'd0)),
@@ -135,7 +145,7 @@ module ilf_config (
       );
 
       ilf_config_word #(.WIDTH(12)) u_low_offsets (
-        .clk     (clk),
+        .clk     (config_clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (select & (address[1:0] == 2'd1)),
@@ -144,7 +154,7 @@ module ilf_config (
       );
 
       ilf_config_word #(.WIDTH(12)) u_high_offsets (
-        .clk     (clk),
+        .clk     (config_clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .write   (select & (address[1:0] == 2'd2)),
@@ -156,7 +166,7 @@ module ilf_config (
     end
 
     ilf_config_word #(.WIDTH(13)) u_classifier (
-      .clk     (clk),
+      .clk     (config_clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .write   (apply & is_classifier & (address[1:0] == 2'(m))),
@@ -174,7 +184,7 @@ module ilf_config (
   logic table_clk;
 
   ilf_config_word #(.WIDTH(16)) u_low_half (
-    .clk     (clk),
+    .clk     (config_clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .write   (apply & is_table & ~address[0]),
@@ -183,7 +193,7 @@ module ilf_config (
   );
 
   ilf_clock_gate u_table_gate (
-    .clk       (clk),
+    .clk       (config_clk),
     .enable    (apply & is_table & address[0]),
     .scan_en   (scan_en),
     .gated_clk (table_clk)
