@@ -11,13 +11,18 @@ proc read_libraries {} {
   foreach library $::slow_libs { read_liberty $library }
 }
 
+proc choose_cells {} {
+  set_dont_use $::dont_use
+  unset_dont_use $::hold_cells
+}
+
 proc open_checkpoint {name} {
   read_libraries
   read_db $::build/$name.odb
   read_sdc $::flow_sdc
   source $::rc_script
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  set_dont_use $::dont_use
+  choose_cells
 }
 
 proc save_checkpoint {name} {

@@ -12,14 +12,15 @@ read_db $build/3_place.odb
 read_sdc $flow_sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
+choose_cells
 
 # the platform rates clock wires at 51 ohm/um, far above the M5 that they use
 set_wire_rc -clock -layer $clock_wire_layer
 
 # The tree builder puts SRAMs on a macro tree of their own that arrives far
-# from the registers, so their clock pins leave the net here and join a leaf
-# of the register tree once it is built.
+# from the registers, so the clock pins of SRAMs on the free clock leave the
+# net here and join a leaf of the register tree once it is built. An SRAM
+# behind its own clock gate stays: the gate is a sink of the register tree.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -27,13 +28,57 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
   }
 }
 puts "clock tree: [llength $macro_clock_pins] SRAM clock pins held off the tree"
+
+# A gate drives an SRAM's 25 fF clock pin through a buffer of its own beside
+# the pin, placed before the tree is built so that the tree counts it, and
+# kept as it is: the tree builder leaves a net with one macro pin unbuffered,
+# and the gate alone gave an edge of over 200 ps.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set gated_srams 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gated [$iterm getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_gated_$gated_srams"]
+    set net [odb::dbNet_create $block "clknet_sram_gated_$gated_srams"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$buffer getFirstInput] connect $gated
+    [$buffer getFirstOutput] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [$inst getBBox]
+    set step [expr {2 * [$block getDbUnitsPerMicron]}]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set buffer_x [expr {[$macro_box xMax] + $step}]
+    } else {
+      set buffer_x [expr {[$macro_box xMin] - $step - [$sram_buffer_master getWidth]}]
+    }
+    $buffer setLocation $buffer_x [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    incr gated_srams
+  }
+}
+detailed_placement
+puts "clock tree: $gated_srams SRAM clock pins behind their gates on buffers of their own"
 
 # The input streams' budgets count from the mean arrival, and at FF their
 # paths need the clock of their registers ahead of it to meet hold without

@@ -14,7 +14,7 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
+choose_cells
 
 # extraction drops the router's patches, so the database is written before it
 proc extracted_timing {spef} {
@@ -33,7 +33,7 @@ lassign [extracted_timing $build/5_eco_before.spef] setup hold
 set slew_violations [sta::max_slew_violation_count]
 puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps, %d pins over %g ps" \
   $setup $hold $slew_violations $eco_max_slew]
-if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
+if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 0} {
   puts "eco: nothing to repair"
   file copy -force $build/5_route.odb $build/5_eco.odb
   file mtime $build/5_eco.odb [clock seconds]
@@ -53,10 +53,10 @@ if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
   if {$slew_violations > 0} {
     repair_design
   }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {$hold < 0} {
+  if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
 

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
+choose_cells
 
 # global route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment

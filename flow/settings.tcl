@@ -31,6 +31,10 @@ set flow_sdc constraints/ilf_flow.sdc
 
 # cells kept out of repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+# The delay cells are let back in for hold. HB4xp67 gives about twice the delay
+# of a BUFx4 for the same area at SS, and release 1.1 spent 2,566 BUFx2 and
+# BUFx4 cells, some 210 um2, on hold.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # floorplan
 set utilization 0.63
@@ -100,6 +104,7 @@ set port_clock_gate_master ICGx1_ASAP7_75t_L
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
 # clock of the stream ports' registers against the tree, ps
@@ -114,6 +119,9 @@ set routing_adjustment 0.25
 
 # repair on extracted wires
 set eco_max_slew 300
+# Setup is held at or above the 14.2 ps of release 1.0.1. On the layout of
+# release 1.1 the flow's extraction read 13.7 ps where sign-off read 14.9 ps.
+set eco_setup_margin 15
 set diode_master ""
 
 # finishing
