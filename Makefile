@@ -137,11 +137,13 @@ power-runs: final
 power-checks: power-runs
 	$(MAKE) check-power-ratio power-breakdown port-timing clock-tree
 
-# Every phase runs, and a miss in one fails the target at the end.
+# Every phase runs, and a miss in one fails the target at the end. The own
+# checks go beside the sign-off run with fewer threads.
+SIDE_THREADS ?= 4
+
 signoff: final gds views
 	status=0; \
-	$(MAKE) -k signoff-run || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-run own-checks THREADS=$(SIDE_THREADS) || status=1; \
 	$(MAKE) -k power-runs || status=1; \
 	$(MAKE) -k power-checks || status=1; \
 	exit $$status
