@@ -11,6 +11,9 @@ proc read_libraries {} {
   foreach library $::slow_libs { read_liberty $library }
 }
 
+# The delay cells join the repairs from the clock tree on. With them in the
+# placement's repairs too, the tree builder made 4,721 buffers on the placed
+# design against 2,711 (run r22).
 proc choose_cells {} {
   set_dont_use $::dont_use
   unset_dont_use $::hold_cells
@@ -22,7 +25,7 @@ proc open_checkpoint {name} {
   read_sdc $::flow_sdc
   source $::rc_script
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  choose_cells
+  set_dont_use $::dont_use
 }
 
 proc save_checkpoint {name} {
