@@ -135,7 +135,7 @@ power-runs: final
 	$(MAKE) -j 3 check-power-runs
 
 power-checks: power-runs
-	$(MAKE) check-power-ratio power-breakdown port-timing clock-tree
+	$(MAKE) check-power-ratio check-power-goals power-breakdown port-timing clock-tree
 
 # Every phase runs, and a miss in one fails the target at the end. The own
 # checks go beside the sign-off run with fewer threads.

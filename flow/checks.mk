@@ -93,6 +93,15 @@ check-power-ratio: $(POWER_REPORTS)
 	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
 	  --idle $(SIGNOFF_OUT)/power-idle/report.json --sao-only $(SIGNOFF_OUT)/power-sao_only/report.json
 
+# the power goals of release 1.2: 10% off release 1.1's 30.24 mW at full load,
+# and the idle and SAO-only shares of 1.1 or less
+POWER_GOALS := --workload-max-mw 27.2 --idle-max-pct 10.0 --sao-only-max-pct 46.2
+
+.PHONY: check-power-goals
+check-power-goals: $(POWER_REPORTS)
+	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
+	  --idle $(SIGNOFF_OUT)/power-idle/report.json --sao-only $(SIGNOFF_OUT)/power-sao_only/report.json $(POWER_GOALS)
+
 # standard-cell power of the three runs by unit and by kind
 power-breakdown: $(POWER_REPORTS)
 	mkdir -p $(CHECKS)
@@ -117,6 +126,10 @@ check-power-ratio-case:
 	  --idle tests/cases/power_ratio_met/workload.json --sao-only tests/cases/power_ratio_met/sao_only.json \
 	  > $(CHECKS)/power_ratio_swapped.txt
 	grep -q "not on test=idle" $(CHECKS)/power_ratio_swapped.txt
+	! python3 scripts/check_power_ratio.py --workload tests/cases/power_ratio_met/workload.json \
+	  --idle tests/cases/power_ratio_met/idle.json --sao-only tests/cases/power_ratio_met/sao_only.json \
+	  $(POWER_GOALS) > $(CHECKS)/power_goals_missed.txt
+	grep -q "^FAIL power_ratio workload: .* mW of standard-cell power (at most 27.2 mW)" $(CHECKS)/power_goals_missed.txt
 
 check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case check-lef-pins-case \
   check-bench-rules-case

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--sao-only", required=True, help="report.json of the SAO-only run")
     parser.add_argument("--idle-max-pct", type=float, default=15.0)
     parser.add_argument("--sao-only-max-pct", type=float, default=50.0)
+    parser.add_argument("--workload-max-mw", type=float, help="bound on the full-load standard-cell power")
     arguments = parser.parse_args()
 
     runs = [
@@ -68,6 +69,10 @@ def main():
         print(f"{name} ({run}): standard cells {cells:.3f} mW, SRAMs {macros:.3f} mW (estimate)")
     full = powers["workload"][0]
     failed = False
+    if arguments.workload_max_mw is not None:
+        verdict = "PASS" if full <= arguments.workload_max_mw else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} power_ratio workload: {full:.3f} mW of standard-cell power (at most {arguments.workload_max_mw:g} mW)")
     for name, _, _, limit in runs[1:]:
         share = 100.0 * powers[name][0] / full
         verdict = "PASS" if share <= limit else "FAIL"

@@ -135,3 +135,18 @@ reason = "address, data and direction are held while the request is high, and th
 what = "unread_input"
 names = ["par_data[0]", "par_data[1]", "par_data[2]", "par_data[44]", "par_data[45]", "par_data[46]", "par_data[47]", "par_data[48]", "par_data[49]", "par_data[50]", "par_data[51]", "par_data[52]", "par_data[53]", "par_data[54]", "par_data[55]", "par_data[56]", "par_data[57]", "par_data[58]", "par_data[59]", "par_data[60]", "par_data[61]", "par_data[62]", "par_data[63]"]
 reason = "the bilateral weights use only the QP band (QP >> 3), and bits 63:44 of the parameter word are reserved"
+
+# Release 1.2 lowers power on the function of release 1.1 and keeps its cell
+# area and margins (commit 84d9745, run r18: 17,825 um2, +14.9 ps of setup,
+# +10.0 ps of hold), setup no lower than release 1.0.1's +14.2 ps.
+[[goal]]
+figure = "cell_area_um2"
+max = 17825
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0142
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0100
