@@ -11,7 +11,9 @@ Releases are named by commit: release 1.0 is commit 507c245, whose build
 inputs r13 signed off and r14 judged with the release bars. Release 1.0.1
 carries the build inputs that r16 signed off and r17 judged with the release
 bars, and the README names its commit. Release 1.1, the rounding ECO on the
-frozen layout of 1.0.1, carries the build inputs that r18 signed off.
+frozen layout of 1.0.1, carries the build inputs that r18 signed off. Release
+1.2 builds the 1.1 function anew with lower power, from the build inputs that
+r23 signed off and r24 judged with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +249,36 @@ frozen layout of 1.0.1, carries the build inputs that r18 signed off.
      - 94,109
      - 17,825
      - r18_eco_signoff.rst
+   * - r20
+     - 87be5e2
+     - final layout of the 1.1 function, power runs, power split and clock tree report
+     - +13.7 (flow)
+     - 0
+     - +9.8 (flow)
+     - -
+     - 0 router
+     - 93,995
+     - 17,815
+     - r20_baseline.rst
+   * - r21
+     - 2d6b0f0 with trials
+     - clock tree stage of 15 trials on r20's placement, power estimates
+     - -44.8 to +11.9 (tree stage)
+     - -
+     - +1.6 to +10.1 (tree stage)
+     - -
+     - -
+     - -
+     - -
+     - r21_tree_trials.rst
+   * - r22
+     - ca9ded1 to 1fe69b0 with trials
+     - final layouts of the gating trials, power runs on four, slack and clocks checks on h3
+     - +20.8
+     - 0
+     - +13.7
+     - -
+     - 0 router
+     - 94,233
+     - 17,812
+     - r22_gating_trials.rst

@@ -3,19 +3,19 @@ ilf,bench_ctu_cycles,4227
 ilf,bench_latency_cycles,10
 ilf,bench_traffic_end_ns,16934
 ilf,bench_traffic_start_ns,5648
-ilf,cell_area_um2,17795.5
+ilf,cell_area_um2,17811.9
 ilf,core_area_um2,51268.1
 ilf,die_area_um2,53366.4
 ilf,excepted_endpoints,224
 ilf,exceptions,9
-ilf,hold_slack_ns,0.010018
+ilf,hold_slack_ns,0.013695
 ilf,max_delays_ns,0.66667
 ilf,period_ns,0.66667
-ilf,power_mw,133.837
-ilf,setup_slack_ns,0.014247
-ilf,synth_cells,81675
-ilf,timed_endpoints,126516
-ilf,wire_length_um,797963
+ilf,power_mw,91.8108
+ilf,setup_slack_ns,0.020831
+ilf,synth_cells,82426
+ilf,timed_endpoints,126550
+ilf,wire_length_um,796317
 ilf_eco,bench_ctu_cycles,4227
 ilf_eco,bench_latency_cycles,10
 ilf_eco,bench_traffic_end_ns,16934
