@@ -382,7 +382,8 @@ because every reader takes the read data only in the cycle after its own
 access.
 
 The gated share is 99.58% (30,340 of 30,467 flip-flops) on the synthesized and
-the final netlist of commit ae4cb52, which r13 built. The 127 ungated
+the final netlist of commit ae4cb52, which r13 built, and of release 1.2
+(r23), whose new gates stop SRAMs and gates rather than flip-flops. The 127 ungated
 flip-flops are the reset synchronizers, the picture-end delay line, the stage
 valids, the ring node's marks and flit valids and the other control above.
 

@@ -10,8 +10,8 @@ ASAP7 hard macro of 163.35 x 326.70 um with its sixteen SRAMs inside, ten
 ``clk`` at 1.5 GHz and takes its configuration over a 100 MHz ring on
 ``ring_clk``. The three wide interfaces are on the west edge, the ring and
 scan ports on the south edge, and the supply is fed from bumps above the
-block. The final layout of r16 (release 1.0.1) has 93,772 placed cells, and
-that of release 1.1 (r18) 94,109.
+block. The final layout of r16 (release 1.0.1) has 93,772 placed cells, that
+of release 1.1 (r18) 94,109 and that of release 1.2 (r23) 94,233.
 
 The ports, streams, ring packets and registers are specified in Interface and
 the function in the specification.
@@ -36,8 +36,27 @@ line builds the same function through the normal flow, from synthesis on, so
 every view of the next release comes from a new layout, with the pins in the
 frozen order.
 
-Hand-off views
-==============
+Release 1.2
+===========
+
+Release 1.2 has the function of release 1.1 and a new layout with lower
+power. Its abstract has the outline and every pin of release 1.0.1 byte for
+byte (``make check-lef-pins``), and the pin order is that of the RTL freeze,
+so the chip takes it as a drop-in. The port budgets and constraints are
+unchanged. The netlist, parasitics, timing models and constraint views are
+new, and the chip must take all of them together with the GDS.
+
+Inside, each SRAM is clocked only in a cycle with an access, through a clock
+gate of its own, and the configuration registers sit behind one more gate.
+An SRAM that is not clocked holds its read data, where release 1.1 made it
+unknown after a cycle without an access. No port shows the difference, since
+every reader takes the read data only in the cycle after its own access, but
+a chip-level memory test or a simulation that reads the macro's pins will
+see it. The standard cells draw 29.69 mW at full load against 30.24 mW in
+release 1.1 and 2.89 mW in idle against 3.79 mW, and the SRAMs' estimated
+power falls from about 104 mW in every run to 62 mW at full load and 39 mW
+in idle (see Power).
+
 
 ``make views`` writes the views from the final layout into
 ``build/ilf/views``, and ``make check-views`` opens each one as the chip's
@@ -693,9 +712,9 @@ A chip whose bumps differ must write these points again with ``make
 power-sources`` and have the drop analysed again.
 
 The block's limit is 3% (21 mV) of static drop on each rail, from the source
-points down to the cells. In r16 the worst rail (VSS) dropped 2.19% (15.3 mV)
-at the workload's power, at an SRAM clock buffer by the north edge, and VDD
-1.25%. In r13 the worst rail dropped 1.41%. The drop in the bumps, the package and any chip wiring
+points down to the cells. In r23 the worst rail (VDD) dropped 1.39% (9.7 mV)
+at the workload's power, at a clock buffer in the middle band, and VSS
+1.36%. In r16 the worst rail dropped 2.19% and in r13 1.41%. The drop in the bumps, the package and any chip wiring
 between them and the block adds to this and must fit the chip's own share of
 the budget.
 
@@ -704,7 +723,7 @@ Power
 
 The power is sign-off's analysis of the routed layout with its extracted
 parasitics, on the testbench's workload, idle and SAO-only runs, at the
-typical corner. The figures are those of r16.
+typical corner. The figures are those of r23 (release 1.2).
 The SRAM power rests on the SRAMs' typical-only views and the specification's
 estimates of 3.0 mW for each line-buffer SRAM and 1.2 mW for each offset SRAM,
 and it is an estimate, as is every total that contains it.
@@ -719,20 +738,20 @@ and it is an estimate, as is every total that contains it.
      - total (estimate)
      - standard cells, share of the workload
    * - workload
-     - 29.963 mW
-     - 103.874 mW
-     - 133.837 mW
+     - 29.693 mW
+     - 62.118 mW
+     - 91.811 mW
      - 100%
    * - idle
-     - 3.783 mW
-     - 103.790 mW
-     - 107.573 mW
-     - 12.62% (at most 15%)
+     - 2.892 mW
+     - 39.262 mW
+     - 42.154 mW
+     - 9.74% (at most 15%)
    * - SAO-only
-     - 13.953 mW
-     - 103.795 mW
-     - 117.748 mW
-     - 46.57% (at most 50%)
+     - 13.031 mW
+     - 39.322 mW
+     - 52.353 mW
+     - 43.89% (at most 50%)
 
 The grid was sized for about 137 mW at full load, 196 mA for each rail at
 0.7 V (see Floorplan, IR budget).
@@ -762,10 +781,9 @@ SRAM is an estimate until slow and fast views exist.
 Not checked
 ===========
 
-The last whole sign-off run, r16 on commit 7932934, ended in SIGNOFF PASS,
-and every project check passed after it, the power shares included. Run r17
-on commit f0af42c, with the same build inputs, passed the sign-off command's
-release bars. The following were not checked by the
+The last whole sign-off runs are r23 and r24 of release 1.2 (see Juliett-ILF,
+Releases), and every project check passed in r23, the power shares
+included. The following were not checked by the
 block's flow or sign-off and are left to the chip:
 
 - The SRAM layouts. The GDS holds empty SRAM cells, so DRC of the memories and
