@@ -282,3 +282,25 @@ r23 signed off and r24 judged with the release bars.
      - 94,233
      - 17,812
      - r22_gating_trials.rst
+   * - r23
+     - 5c079ad
+     - clean build, whole sign-off run (FAIL: routing, its router killed for memory beside CI) and every own check, power goals
+     - +20.8
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 94,233
+     - 17,812
+     - r23_release_signoff.rst
+   * - r24
+     - b0dec25
+     - r23's build, whole sign-off run with the release bars (PASS)
+     - +20.8
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 94,233
+     - 17,812
+     - r23_release_signoff.rst
