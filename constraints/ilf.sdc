@@ -97,7 +97,11 @@ if {$scan_mode eq "shift"} {
 }
 
 # resets
-set crossing_bound 666.67
+# the crossing bound is one functional core period of the grade (the entry SDC sets it;
+# shift keeps the 1.5 GHz grade's)
+if {![info exists crossing_bound]} {
+  set crossing_bound 666.67
+}
 # both resets are asynchronous and enter three-stage synchronizers, so they are bounded
 # to one functional core period in every mode and have no hold check
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
