@@ -4,3 +4,6 @@
 # The tree builder spends skew on timing unless a bound is given, and builds
 # a latency set on a register clock pin as skew, not as an ideal clock.
 set tree_options [list -max_skew $clock_max_skew -latency_as_skew]
+
+# setup repair works harder and places again on new logic
+set_effort high
