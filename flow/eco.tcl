@@ -56,8 +56,10 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
+  # Hold wins over setup here: the input port registers meet both within a
+  # few picoseconds at 1.7 GHz, and the 1.5 GHz grade has 78 ps more for setup.
   if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   }
 
   # only new and resized cells move

@@ -33,8 +33,8 @@ dict for {port registers} $registers_of_port {
 puts "placement: [llength $held_registers] port registers beside their pins"
 
 # A stream input that enables a clock gate meets the gate well ahead of the
-# mean arrival, so such gates take the LVT cell, whose setup at SS is about
-# 17 ps shorter than that of the RVT one that synthesis infers.
+# mean arrival, so such gates take the SLVT cell, whose setup at SS is about
+# 23 ps shorter than that of the RVT one that synthesis infers.
 set port_gates {}
 foreach port [get_ports $port_streams -filter "direction == input"] {
   foreach end [get_fanout -from $port -endpoints_only] {
