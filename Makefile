@@ -3,6 +3,7 @@ BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/ilf.toml
+SIGNOFF_FAST_CONFIG ?= signoff/ilf_fast.toml
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_TARGET ?= final
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -72,7 +73,7 @@ power-sources: $(BUILD)/2_4_pdn.def
 
 # checks
 early: $(BUILD)/3_place.def
-	signoff run signoff/ilf.toml --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 check-floorplan: $(BUILD)/3_place.def $(BUILD)/scan_chains.txt
 	python3 scripts/check_floorplan.py $< flow/settings.tcl constraints/pin_order.txt $(BUILD)/scan_chains.txt
@@ -92,12 +93,12 @@ test:
 	$(MAKE) -k -j 2 test-bench test-layout
 
 test-bench:
-	signoff run signoff/ilf.toml --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
 test-layout:
 	$(MAKE) $(FLOW_TARGET)
 	$(MAKE) early
-	signoff run signoff/ilf.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
+	signoff run $(SIGNOFF_FAST_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) equiv
 	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case
 	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-cases
@@ -125,17 +126,22 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run own-checks power-runs power-checks
 
+# one layout, signed off at each speed grade in turn
 signoff-run: final gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ilf
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ilf || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ilf_fast || status=1; \
+	exit $$status
 
 own-checks: views
 	$(MAKE) equiv scan-sim check-floorplan check-views check-lef-pins check-bench-rules check-reset-x check-slvt check-gated
 
 power-runs: final
 	$(MAKE) -j 3 check-power-runs
+	$(MAKE) -j 3 check-power-runs-fast
 
 power-checks: power-runs
-	$(MAKE) check-power-ratio check-power-goals power-breakdown port-timing clock-tree
+	$(MAKE) check-power-ratio check-power-goals check-power-goals-fast power-breakdown port-timing clock-tree
 
 # Every phase runs, and a miss in one fails the target at the end. The own
 # checks go beside the sign-off run with fewer threads.

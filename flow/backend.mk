@@ -12,7 +12,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
-VIEW_MODES := func shift
+VIEW_MODES := func func_fast shift
 VIEWS := $(addprefix $(BUILD)/views/ilf,.gds .lef .v .spef _pins.txt) \
   $(foreach mode,$(VIEW_MODES),$(BUILD)/views/ilf_$(mode).sdc $(BUILD)/views/ilf_$(mode)_ss.lib $(BUILD)/views/ilf_$(mode)_ff.lib)
 views: $(VIEWS)
@@ -64,6 +64,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(KIT_GDS)
 $(BUILD)/views/ilf_%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/ilf_%.sdc flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(BUILD)/views
 	VIEW_MODE=$* VIEW_CORNER= ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_$*_sdc.log)
+
+$(BUILD)/views/ilf_func_fast_%.lib: $(BUILD)/views/ilf_func_fast.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
+	VIEW_MODE=func_fast VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_func_fast_$*.log)
 
 $(BUILD)/views/ilf_func_%.lib: $(BUILD)/views/ilf_func.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(LAYOUT_COMMON)
 	VIEW_MODE=func VIEW_CORNER=$* ILF_BUILD=$(BUILD) $(call run_layout,flow/views.tcl,$(BUILD)/views/ilf_func_$*.log)

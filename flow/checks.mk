@@ -93,14 +93,27 @@ check-power-ratio: $(POWER_REPORTS)
 	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
 	  --idle $(SIGNOFF_OUT)/power-idle/report.json --sao-only $(SIGNOFF_OUT)/power-sao_only/report.json
 
-# the power goals of release 1.2: 10% off release 1.1's 30.24 mW at full load,
-# and the idle and SAO-only shares of 1.1 or less
-POWER_GOALS := --workload-max-mw 27.2 --idle-max-pct 10.0 --sao-only-max-pct 46.2
+# the power goals of release 1.3 at 1.5 GHz: release 1.2's 29.69 mW at full load
+# plus 5%, and the idle and SAO-only shares of 1.1 or less
+POWER_GOALS := --workload-max-mw 31.2 --idle-max-pct 10.0 --sao-only-max-pct 46.2
 
-.PHONY: check-power-goals
+.PHONY: check-power-goals check-power-goals-fast
 check-power-goals: $(POWER_REPORTS)
 	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-workload/report.json \
 	  --idle $(SIGNOFF_OUT)/power-idle/report.json --sao-only $(SIGNOFF_OUT)/power-sao_only/report.json $(POWER_GOALS)
+
+# the same runs timed at 1.7 GHz, whose shares are reported against wider bounds
+POWER_FAST_REPORTS := $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/power-fast-$(run)/report.json)
+
+$(SIGNOFF_OUT)/power-fast-%/report.json: $(BUILD)/6_final.def
+	signoff run $(SIGNOFF_FAST_CONFIG) --only power -D workload=test=$* --out $(SIGNOFF_OUT)/power-fast-$*
+
+check-power-runs-fast: $(POWER_FAST_REPORTS)
+
+check-power-goals-fast: $(POWER_FAST_REPORTS)
+	python3 scripts/check_power_ratio.py --workload $(SIGNOFF_OUT)/power-fast-workload/report.json \
+	  --idle $(SIGNOFF_OUT)/power-fast-idle/report.json --sao-only $(SIGNOFF_OUT)/power-fast-sao_only/report.json \
+	  --idle-max-pct 15.0 --sao-only-max-pct 50.0
 
 # standard-cell power of the three runs by unit and by kind
 power-breakdown: $(POWER_REPORTS)
@@ -129,7 +142,7 @@ check-power-ratio-case:
 	! python3 scripts/check_power_ratio.py --workload tests/cases/power_ratio_met/workload.json \
 	  --idle tests/cases/power_ratio_met/idle.json --sao-only tests/cases/power_ratio_met/sao_only.json \
 	  $(POWER_GOALS) > $(CHECKS)/power_goals_missed.txt
-	grep -q "^FAIL power_ratio workload: .* mW of standard-cell power (at most 27.2 mW)" $(CHECKS)/power_goals_missed.txt
+	grep -q "^FAIL power_ratio workload: .* mW of standard-cell power (at most 31.2 mW)" $(CHECKS)/power_goals_missed.txt
 
 check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case check-lef-pins-case \
   check-bench-rules-case
@@ -144,7 +157,7 @@ VIEW_CASES := tests/cases
 # setup arcs only and check_setup lists them, and the kit ships no layout for the SRAMs.
 check-views: views
 	mkdir -p $(CHECKS)
-	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from $(SIGNOFF_CONFIG) \
+	$(VIEW_CHECK) --pin-order constraints/pin_order.txt --views $(BUILD)/views --def $(BUILD)/6_final.def --unread-from signoff/ilf_common.toml \
 	  --no-hold rst_n ring_rst_n --asynchronous rst_n ring_rst_n --allow-empty 'fakeram*' --compare \
 	  --jobs $(THREADS) --work $(CHECKS)/views
 

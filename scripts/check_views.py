@@ -25,7 +25,7 @@ import tomllib
 DESIGN = "ilf"
 CLOCKS = ("clk", "ring_clk")
 CORNERS = {"ss": ("SS", 0.63, 100.0), "ff": ("FF", 0.77, 0.0)}
-MODES = ("func", "shift")
+MODES = ("func", "func_fast", "shift")
 OBSTRUCTED_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = {"M8", "M9"}
 # an opening in an obstruction may reach this far from the pin that it frees
@@ -38,12 +38,14 @@ COMPARED_INPUTS = {
     "func": [("in_data[5]", "clk"), ("par_valid", "clk"), ("out_ready", "clk"), ("ring_in_data[3]", "ring_clk")],
     "shift": [("scan_in[0]", "clk"), ("scan_in[7]", "ring_clk"), ("in_data[5]", "clk"), ("ring_in_data[3]", "ring_clk")],
 }
+COMPARED_INPUTS["func_fast"] = COMPARED_INPUTS["func"]
 COMPARED_OUTPUTS = {
     "func": [("out_data[9]", "clk", 5), ("in_ready", "clk", 5), ("ring_out_valid", "ring_clk", 10),
              ("scan_out[7]", "ring_clk", 10)],
     "shift": [("scan_out[0]", "clk", 10), ("scan_out[7]", "ring_clk", 10), ("out_data[9]", "clk", 5),
               ("ring_out_valid", "ring_clk", 10)],
 }
+COMPARED_OUTPUTS["func_fast"] = COMPARED_OUTPUTS["func"]
 # the clock arc of the kit's clock gates, which OpenSTA turns off when SE is held at 1
 GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 
