@@ -2,7 +2,8 @@
 Clocking
 ========
 
-The block has two clocks. ``clk`` runs the whole core at 1.5 GHz, and
+The block has two clocks. ``clk`` runs the whole core at 1.5 GHz, or at
+1.7 GHz in the chip's fast bin, and
 ``ring_clk`` runs only the ring node and its side of the configuration
 crossing at 100 MHz. The two are asynchronous. Each has its own reset, and the
 only paths between the domains are the four-phase handshake of a ring request
@@ -14,13 +15,21 @@ Clocks and modes
 Constraints are written in ps, one file for each mode, and each mode sources
 ``constraints/ilf.sdc``.
 
-====== ======================== =========== ============= ===========
-mode   file                     ``clk``     ``ring_clk``  ``scan_en``
-====== ======================== =========== ============= ===========
-func   ``ilf_func.sdc``         666.67 ps   10,000 ps     0
-shift  ``ilf_shift.sdc``        10,000 ps   10,000 ps     1
-flow   ``ilf_flow.sdc``         666.67 ps   10,000 ps     free
-====== ======================== =========== ============= ===========
+========== ======================== =========== ============= ===========
+mode       file                     ``clk``     ``ring_clk``  ``scan_en``
+========== ======================== =========== ============= ===========
+func       ``ilf_func.sdc``         666.67 ps   10,000 ps     0
+func, fast ``ilf_func_fast.sdc``    588.24 ps   10,000 ps     0
+shift      ``ilf_shift.sdc``        10,000 ps   10,000 ps     1
+flow       ``ilf_flow.sdc``         588.24 ps   10,000 ps     free
+========== ======================== =========== ============= ===========
+
+One layout serves both speed grades. It is built at the fast grade's period
+and signed off twice: by ``signoff/ilf.toml`` with the 1.5 GHz limits and by
+``signoff/ilf_fast.toml`` with the 1.7 GHz ones. The two configurations share
+``signoff/ilf_common.toml`` and differ in the functional SDC, the clock limit
+and the SRAM power for the drop analysis (3.0 and 1.2 mW at 1.5 GHz, 3.4 and
+1.36 mW at 1.7 GHz). Shift is the same at both grades.
 
 The flow mode is used by synthesis and layout only. It leaves ``scan_en`` and
 ``scan_in`` free, so the scan paths are timed against the core clock and their
@@ -66,22 +75,28 @@ The external delays are the specification's. The time left inside the block
 is the period less the external delay and the 20 ps setup uncertainty, before
 the setup time or clock-to-output of the port register and the 5% derate.
 
-======================================= ===== ====== ============= ===========
-ports                                   dir   mode   delay (max)   inside
-======================================= ===== ====== ============= ===========
-``in_valid``, ``in_data``               in    func   267 ps        379.67 ps
-``in_ready``                            out   func   267 ps        379.67 ps
-``par_valid``, ``par_data``             in    func   367 ps        279.67 ps
-``par_ready``                           out   func   367 ps        279.67 ps
-``out_valid``, ``out_data``             out   func   300 ps        346.67 ps
-``out_ready``                           in    func   300 ps        346.67 ps
-``ring_in_valid``, ``ring_in_data``     in    both   4,000 ps      5,980 ps
-``ring_out_valid``, ``ring_out_data``   out   both   4,000 ps      5,980 ps
-``scan_in``                             in    shift  4,000 ps      5,980 ps
-``scan_out``                            out   shift  4,000 ps      5,980 ps
-``scan_out[0:6]``                       out   func   300 ps        346.67 ps
-``scan_out[7]``                         out   func   300 ps        9,680 ps
-======================================= ===== ====== ============= ===========
+======================================= ===== ====== ============= =========== ===========
+ports                                   dir   mode   delay (max)   inside      inside
+                                                                   1.5 GHz     1.7 GHz
+======================================= ===== ====== ============= =========== ===========
+``in_valid``, ``in_data``               in    func   267 ps        379.67 ps   301.24 ps
+``in_ready``                            out   func   267 ps        379.67 ps   301.24 ps
+``par_valid``, ``par_data``             in    func   367 ps        279.67 ps   201.24 ps
+``par_ready``                           out   func   367 ps        279.67 ps   201.24 ps
+``out_valid``, ``out_data``             out   func   300 ps        346.67 ps   268.24 ps
+``out_ready``                           in    func   300 ps        346.67 ps   268.24 ps
+``ring_in_valid``, ``ring_in_data``     in    both   4,000 ps      5,980 ps    5,980 ps
+``ring_out_valid``, ``ring_out_data``   out   both   4,000 ps      5,980 ps    5,980 ps
+``scan_in``                             in    shift  4,000 ps      5,980 ps    5,980 ps
+``scan_out``                            out   shift  4,000 ps      5,980 ps    5,980 ps
+``scan_out[0:6]``                       out   func   300 ps        346.67 ps   268.24 ps
+``scan_out[7]``                         out   func   300 ps        9,680 ps    9,680 ps
+======================================= ===== ====== ============= =========== ===========
+
+The budgets stay in picoseconds at the fast grade, because the neighbours'
+paths to and from these ports are register and wire delays that do not shrink
+with the clock. Every stream port therefore loses the whole 78.43 ps of the
+shorter period, and the parameter stream keeps 201 ps inside.
 
 The minimum delay is 0 on every port, so hold at a port register is checked
 against the clock alone. The wide interfaces keep their functional delays in
@@ -151,9 +166,10 @@ The tree builds an offset at FF of only 0.4 to 0.75 times the one at SS
 bound. Hold padding on the input ports therefore cannot be removed within
 the bound.
 
-The tree is asked for the registers that the inputs reach 16 ps ahead of the
-mean, which places them 8 to 21 ps ahead at SS and within 7 ps of the mean at
-FF. The output registers are not offset, because an early launch needs
+The tree is asked for the registers that the inputs reach 25 ps ahead of the
+mean (16 ps up to release 1.2). The offset that it builds differs between the
+corners: in r25 the parameter registers lay about 50 ps ahead at SS and within
+7 ps of the mean at FF. The output registers are not offset, because an early launch needs
 padding on their short paths to the pins at FF (129 hold buffers on
 ``out_data`` in the first trial of r15). ``make port-timing`` reports each
 stream's registers against the mean at SS, TT and FF, their distance to the
@@ -162,10 +178,50 @@ Sign-off checks the port skew on every run.
 
 Clock gates whose enables come straight from a stream input (``in_valid``
 and ``out_ready`` into the window's read gates and the output FIFO's gates,
-45 in all) see the clock 100 to 140 ps ahead of the mean. They take the LVT
-clock gate, whose setup at SS is 42 ps against 60 ps for the RVT gate that
-synthesis infers. With the RVT gate these were the worst input paths of most
-trials of r15, down to -7.4 ps.
+45 in all) see the clock 100 to 190 ps ahead of the mean. They take the SLVT
+clock gate, whose setup at SS is about 34 ps against 57 ps for the RVT gate
+that synthesis infers (the LVT gate up to release 1.2, 41 ps). With the RVT
+gate these were the worst input paths of most trials of r15, down to -7.4 ps.
+
+Closing at 1.7 GHz
+==================
+
+Release 1.2's layout misses the fast grade by 57.6 ps at SS (r25). Its 609
+failing endpoints fall into four classes, each with its lever.
+
+=================================== ============ ==================================================
+class                               worst        lever
+=================================== ============ ==================================================
+stream inputs into clock gate       -50 ps       SLVT gate for a shorter setup; copies of the gate
+enables (``in_valid``,                           beside its registers, so that the gate is clocked
+``out_ready``)                                   later
+parameter input registers           -58 ps       offset of 25 ps ahead of the mean, so that hold
+(``par_valid``, ``par_data``)                    needs less padding, which costs 2.5 times its FF
+                                                 delay at SS
+bilateral sums and terms, CC-SAO    -61 ps       synthesis and every repair at 588.24 ps, and the
+class, lane output                               router's high effort
+line-buffer and window requests     -60 ps       as above
+=================================== ============ ==================================================
+
+The lanes and the window took the new target and the higher effort: their
+worst went from -61 ps to -13 ps in the flow's own extraction, and setup
+repair at a margin of 25 ps instead of 10 made the routed result worse
+(-43 ps). The offset and the SLVT gates took the whole layout from -48 ps to
+-21.4 ps in sign-off. Copies of the gates beside their registers (106 copies
+of 21 gates) moved each gate's clock by only about 40 ps, because the tree
+still builds a buffer below each copy, while the enable, now fanned out to the
+copies across the die, grew by 60 ps. The tree builder's own gate copies,
+skew on purpose and gates marked as tree leaves gave no copies, no skew or an
+unbuffered tree. Gates of the clock buffers' Vt (LVT) for every gate did not
+bring the input registers' offset at SS and FF together within the spread of
+the flow. None of these is taken.
+
+The remaining misses at 1.7 GHz are the gate enables behind ``out_ready`` and
+``in_valid`` and the parameter registers, whose hold and setup windows at the
+two corners overlap by only a few picoseconds with the offset that the tree
+builds. Closing them needs the enables computed a cycle earlier or the
+output FIFO's entries written without ``out_ready``, which is a change of the
+pipeline and its clock gating, and is left open (see the runs).
 
 
 Lane pipeline
@@ -209,20 +265,20 @@ exception                                 modes   reason
 ``set_case_analysis 1`` on ``scan_en``    shift   every flip-flop takes its scan input
 ``set_case_analysis 0`` on ``scan_in``    func    with ``scan_en`` low no register reads
                                                   ``scan_in``, and it is held low
-max delay 666.67 ps from ``rst_n`` and    all     each reset is asynchronous and enters a
-``ring_rst_n``, no hold check                     three-stage synchronizer
-max delay 666.67 ps from ``ring_clk`` to  all     each crossing path ends in a two-stage
-``clk`` and back, no hold check                   synchronizer or carries data held by the
-                                                  four-phase handshake
+max delay of one period from ``rst_n``   all     each reset is asynchronous and enters a
+and ``ring_rst_n``, no hold check                 three-stage synchronizer
+max delay of one period from              all     each crossing path ends in a two-stage
+``ring_clk`` to ``clk`` and back, no              synchronizer or carries data held by the
+hold check                                        four-phase handshake
 ========================================= ======= ==========================================
 
-The bounds ignore clock latency and stay at 666.67 ps in shift, where the core
-clock is 10 ns. One core period is enough for the held request and answer.
+The period is 666.67 ps or 588.24 ps by grade. The bounds ignore clock
+latency and stay at 666.67 ps in shift, where the core clock is 10 ns. One core period is enough for the held request and answer.
 The core loads the held address and data at least two ``clk`` periods after
 the request reaches its synchronizer, and the ring node loads the answer at
 least two ``ring_clk`` periods after the acknowledge reaches its own.
 
-Sign-off's crossing check reads the same schemes from ``signoff/ilf.toml``.
+Sign-off's crossing check reads the same schemes from ``signoff/ilf_common.toml``.
 
 ============================================== =============== =====================================
 signals                                        scheme          reason

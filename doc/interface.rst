@@ -13,7 +13,7 @@ Ports
 ====================== ===== ===== ====== ==========================================
 port                   dir   width edge   function
 ====================== ===== ===== ====== ==========================================
-``clk``                in    1     west   core clock, 1.5 GHz
+``clk``                in    1     west   core clock, 1.5 or 1.7 GHz
 ``rst_n``              in    1     west   core reset, active low
 ``in_valid``           in    1     west   input beat offered
 ``in_ready``           out   1     west   input beat taken when valid and ready
@@ -154,6 +154,33 @@ sends table writes closer than that resends, in order, the first write
 answered busy and every table write after it. A request that arrives
 during a ring reset, or at the first three edges after it, is ignored and gets
 no response, so the controller sends it again after its own time-out.
+
+Timing
+======
+
+The port budgets are the external delays of the neighbouring blocks, counted
+from the mean clock arrival at the block's registers. They are register and
+wire delays outside the block and do not shrink with the clock, so both speed
+grades have the same budgets in picoseconds and the fast grade leaves less
+time inside the block. The minimum delay is 0 on every port.
+
+======================================= ===== ============= ============= =============
+ports                                   dir   delay (max)   inside at     inside at
+                                                            1.5 GHz       1.7 GHz
+======================================= ===== ============= ============= =============
+``clk`` period                          in                  666.67 ps     588.24 ps
+``in_valid``, ``in_data``               in    267 ps        379.67 ps     301.24 ps
+``in_ready``                            out   267 ps        379.67 ps     301.24 ps
+``par_valid``, ``par_data``             in    367 ps        279.67 ps     201.24 ps
+``par_ready``                           out   367 ps        279.67 ps     201.24 ps
+``out_valid``, ``out_data``             out   300 ps        346.67 ps     268.24 ps
+``out_ready``                           in    300 ps        346.67 ps     268.24 ps
+``ring_in_valid``, ``ring_in_data``     in    4,000 ps      5,980 ps      5,980 ps
+``ring_out_valid``, ``ring_out_data``   out   4,000 ps      5,980 ps      5,980 ps
+======================================= ===== ============= ============= =============
+
+The time inside is the period less the external delay and the 20 ps setup
+uncertainty. The ring ports keep the 10 ns ``ring_clk`` at both grades.
 
 Registers
 =========

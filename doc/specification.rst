@@ -9,7 +9,11 @@ which are added at full precision and clipped once to 0-1023. All three filters
 read the deblocked samples, never each other's results.
 
 The block is one flat macro on a 1.5 GHz core clock (``clk``) with a 100 MHz
-configuration ring (``ring_clk``) that is asynchronous to it. Ports, field
+configuration ring (``ring_clk``) that is asynchronous to it. The chip's fast
+bin runs the same macro with ``clk`` at 1.7 GHz (588.24 ps), at the same
+corner, derates and uncertainties. Both speed grades have the same function,
+pins, outline, latency and cycles per CTU, and the stream port budgets are
+the same in picoseconds at both. Ports, field
 layouts and the register map are given in the Interface page. This page gives the
 function that the reference model implements and the testbench checks, bit for
 bit.
