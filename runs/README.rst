@@ -13,7 +13,8 @@ carries the build inputs that r16 signed off and r17 judged with the release
 bars, and the README names its commit. Release 1.1, the rounding ECO on the
 frozen layout of 1.0.1, carries the build inputs that r18 signed off. Release
 1.2 builds the 1.1 function anew with lower power, from the build inputs that
-r23 signed off and r24 judged with the release bars.
+r23 signed off and r24 judged with the release bars. Release 1.3 is one layout
+closed at 1.7 GHz and signed off at 1.5 and 1.7 GHz (r25 and r26).
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,14 @@ r23 signed off and r24 judged with the release bars.
      - 94,233
      - 17,812
      - r23_release_signoff.rst
+   * - r25
+     - fe2bc42 and 99c5fa6 to cd2894e with trials
+     - release 1.2's layout at 1.7 GHz (sdc, slack, clocks checks), 19 whole-flow trials at 1.7 GHz, slack and clocks checks on e13
+     - -57.6 at 1.7 GHz (1.2 layout), -21.4 (e13)
+     - -13.85 ns, -0.88 ns
+     - +13.7, +2.7 (e13)
+     - -
+     - 0 router
+     - -
+     - -
+     - r25_fast_grade.rst
