@@ -36,6 +36,25 @@ line builds the same function through the normal flow, from synthesis on, so
 every view of the next release comes from a new layout, with the pins in the
 frozen order.
 
+Release 1.3
+===========
+
+Release 1.3 is one layout for both of the chip's speed grades. It has the
+function of release 1.1, and its abstract has the outline and every pin of
+release 1.0.1 byte for byte (``make check-lef-pins``), so the chip takes it
+as a drop-in at either grade. The layout is built at 1.7 GHz and signed off
+at 1.5 GHz. At 1.7 GHz it misses setup at SS on the gate enables behind
+``out_ready`` and ``in_valid`` and on the parameter input registers (see
+Clocking, Closing at 1.7 GHz), so the fast bin cannot take it yet. The port
+budgets are the same in picoseconds at both grades.
+
+The views gain a third mode, ``func_fast``, whose constraints and models are
+written from ``constraints/ilf_func_fast.sdc``. Its models' arcs equal those
+of ``func`` within the check's tolerance, since only the period differs, but
+they are written and checked as a pair of their own. The netlist,
+parasitics, models and constraints are new, and the chip must take all of
+them together with the GDS.
+
 Release 1.2
 ===========
 
@@ -62,7 +81,9 @@ in idle (see Power).
 ``build/ilf/views``, and ``make check-views`` opens each one as the chip's
 flow would and fails if any of the checks in the last column fails. The block
 is signed off in two modes, functional (``func``) and scan shift (``shift``),
-and the constraints and timing models are written once for each.
+and the functional mode at two speed grades (``func`` at 1.5 GHz and
+``func_fast`` at 1.7 GHz). The constraints and timing models are written once
+for each of the three. The ``func_fast`` views are as the ``func`` ones below.
 
 .. list-table::
    :header-rows: 1
