@@ -89,11 +89,11 @@ e13 at -21.4 ps and hold +2.7 ps at FF, with the port skew check passing::
     PASS  clocks       16 of 16 items passed
 
 Trials e2 to e10 tried the tree builder's options on the gates that stream
-inputs enable. With a skew bound of 25 ps it keeps no skew for purpose
-(CTS-0911), and with 70 ps it found nothing to gain, since before the tree
-the port budgets count from the ideal clock. A latency on the gates' clock
-pins is not built but timed as ideal on 1,244 registers (CTS-0940), and gates
-marked as leaves drive their registers unbuffered (edges of 2.2 ns). Trials
+inputs enable. With a skew bound of 25 ps it keeps no skew for purpose, and
+with 70 ps it found nothing to gain, since before the tree the port budgets
+count from the ideal clock. A latency on the gates' clock pins is not built
+but timed as ideal on 1,244 registers, and gates marked as leaves drive their
+registers unbuffered (edges of 2.2 ns). Trials
 e11 and e12 copied each gate beside each group of its registers; the copies
 were clocked about 40 ps later, but ``in_valid`` then fanned out to 106
 copies across the die and its path to the enables grew by 60 ps.
@@ -102,8 +102,7 @@ Trial e13 is taken. The offset of 25 ps ahead of the mean needs less hold
 padding on the input paths, and the SLVT gate has 23 ps less setup than the
 RVT one. Its extracted-wire repair could not pad the parameter registers'
 hold past 4.1 ps without breaking setup at 1.7 GHz, and sign-off read +2.7
-ps, so the release flow lets hold repair break fast-grade setup there
-(-allow_setup_violations): hold is then 12.6 ps and setup -22.8 ps in the
+ps, so the release flow lets hold repair break fast-grade setup there: hold is then 12.6 ps and setup -22.8 ps in the
 flow's extraction. Trials e14 to e19 moved the routed worst slack by up to
 20 ps either way with small changes, which is the spread of placement and
 tree from run to run here, so none of them is counted as a gain.
