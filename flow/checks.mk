@@ -106,7 +106,7 @@ check-power-goals: $(POWER_REPORTS)
 POWER_FAST_REPORTS := $(foreach run,$(POWER_RUNS),$(SIGNOFF_OUT)/power-fast-$(run)/report.json)
 
 $(SIGNOFF_OUT)/power-fast-%/report.json: $(BUILD)/6_final.def
-	signoff run $(SIGNOFF_FAST_CONFIG) --only power -D workload=test=$* --out $(SIGNOFF_OUT)/power-fast-$*
+	signoff run $(SIGNOFF_FAST_CONFIG) --only power -D 'workload=test=$* +period_ns=0.58824' --out $(SIGNOFF_OUT)/power-fast-$*
 
 check-power-runs-fast: $(POWER_FAST_REPORTS)
 

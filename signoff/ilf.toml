@@ -2,6 +2,9 @@
 include = ["signoff/ilf.limits.toml", "signoff/ilf_power.toml", "signoff/ilf_common.toml"]
 design = "design.json"
 
+[vars]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ilf_func.sdc"]

@@ -3,9 +3,6 @@
 # that the specification leaves to the project. signoff/ilf.toml (1.5 GHz) and
 # signoff/ilf_fast.toml (1.7 GHz) include it beside their grade's limits.
 
-[vars]
-workload = "test=workload"
-
 [power]
 workload = "$workload"
 # the sustained part of each run, after the ring has configured the block

@@ -4,6 +4,10 @@
 include = ["signoff/ilf_fast.limits.toml", "signoff/ilf_power.toml", "signoff/ilf_common.toml"]
 design = "design.json"
 
+# the power runs clock the testbench at the grade's period
+[vars]
+workload = "test=workload +period_ns=0.58824"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ilf_func_fast.sdc"]
