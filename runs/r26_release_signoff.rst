@@ -43,7 +43,12 @@ to the power runs of ``signoff/ilf_fast.toml`` (and ``make
 check-power-runs-fast``), and the drop and power were run again with ``--only
 power,ir``:
 
-@@IRLINES@@
+    PASS  power        4 of 4 items passed, 783 s
+    PASS  ir           2 of 2 items passed, 1030 s
+          drop/VDD 1.7423 % (at most 3), 12.2 mV at clkbuf_0__032047_ (115.83, 183.87)
+
+The standard cells draw 33.03 mW at full load at 1.7 GHz (103.12 mW in all,
+70.09 mW of it the SRAMs' estimate).
 
 ================================= ============ ============ ============
 figure                            1.2 (r23)    1.3, 1.5 GHz 1.3, 1.7 GHz
@@ -51,11 +56,11 @@ figure                            1.2 (r23)    1.3, 1.5 GHz 1.3, 1.7 GHz
 setup at SS                       +20.8 ps     +57.0 ps     -21.4 ps
 hold at FF                        +13.7 ps     +10.7 ps     +10.7 ps
 cell area                         17,812 um2   17,797 um2   same
-IR drop, worst rail               1.39%        1.54%        @@IR17@@
+IR drop, worst rail               1.39%        1.54%        1.74%
 clock pin slew at TT              27.1 ps      26.6 ps      26.6 ps
 port skew at SS (bound)           21.3 ps      29.7 (33.3)  29.7 (30.0)
 placed cells                      94,233       94,413       same
-full-load power, standard cells   29.69 mW     29.19 mW     not run
+full-load power, standard cells   29.69 mW     29.19 mW     33.03 mW
 idle, SAO-only shares             9.74, 43.89% 10.16, 45.07% not run
 ================================= ============ ============ ============
 
