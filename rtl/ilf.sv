@@ -66,7 +66,7 @@ module ilf #(
   );
 
   // input register and parameter queue
-  logic beat_accept;
+  logic beat_valid;
   logic [59:0] beat_data;
   logic param_valid;
   param_t param_word;
@@ -78,7 +78,7 @@ module ilf #(
     .rst_n_early (core_rst_n_early),
     .scan_en     (scan_en),
     .in_data     (in_data),
-    .beat_accept (beat_accept),
+    .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .par_valid   (par_valid),
     .par_ready   (par_ready),
@@ -100,7 +100,6 @@ module ilf #(
   logic [5:0] next_column;
   logic [63:0] luma_read_select;
   logic [63:0] chroma_read_select;
-  logic beat_valid;
   logic [6:0] beat_row;
   logic [5:0] beat_column;
   logic [6:0] beat_rows;
@@ -123,7 +122,6 @@ module ilf #(
     .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
-    .beat_accept        (beat_accept),
     .param_valid        (param_valid),
     .param_word         (param_word),
     .param_take         (param_take),
@@ -177,7 +175,7 @@ module ilf #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .beat_accept        (beat_accept),
+    .read_open          (in_ready),
     .next_row           (next_row),
     .next_column        (next_column),
     .luma_read_select   (luma_read_select),

@@ -46,8 +46,9 @@ module ilf_output #(
   assign merged_last = last_delay[ilf_pkg::LANE_LATENCY-1];
 
   // The merge loads out_data directly while the FIFO is empty. out_ready goes
-  // straight to the load enables, because a registered ready would repeat or
-  // drop a beat.
+  // straight to the output registers' multiplexers, because a registered
+  // ready would repeat or drop a beat, and reaches no clock gate: the gates
+  // open on registered state alone (see the clocking notes, Stream inputs).
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] count;
@@ -77,11 +78,8 @@ module ilf_output #(
   assign pop = load && count != '0;
   assign push = lane_valid && !(load && count == '0);
 
-  // out_ready reaches each entry's gate through one and-or
-  logic held;
-
-  assign held = count != '0;
-
+  // Each lane beat is written at the write pointer, whether it passes to
+  // out_data at once or not: only the pointer says whether the entry counts.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic gated_clk;
     logic [60:0] value;
@@ -91,7 +89,7 @@ module ilf_output #(
 
     ilf_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((slot && held) || (slot && out_valid && !out_ready)),
+      .enable    (slot),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -112,16 +110,21 @@ module ilf_output #(
 
   logic head_clk;
 
+  // The head gate opens while a beat is shown or offered; out_ready then
+  // selects between loading and holding. Synthesis is told to give these
+  // registers and the pointers no gate of their own.
   ilf_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (load && candidate_valid),
+    .enable    (out_valid || candidate_valid),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    out_data <= candidate[59:0];
-    out_last <= candidate[60];
+    if (load && candidate_valid) begin
+      out_data <= candidate[59:0];
+      out_last <= candidate[60];
+    end
   end
 
   always_ff @(posedge clk) begin

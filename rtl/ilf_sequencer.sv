@@ -8,7 +8,6 @@ module ilf_sequencer #(
 
   input  logic             in_valid,
   output logic             in_ready,
-  output logic             beat_accept,
 
   input  logic             param_valid,
   input  ilf_pkg::param_t  param_word,
@@ -98,7 +97,12 @@ module ilf_sequencer #(
     end
   endfunction
 
-  // position of the next beat
+  // Position of the next beat. The stream input reaches no clock gate and no
+  // register but in_ready and beat_valid: the registers below take a beat in
+  // the cycle after it was accepted, while it sits in the input register
+  // (beat_valid), and the position and budget that the old registers held
+  // follow from them and beat_valid without a register (see the clocking
+  // notes, Stream inputs).
   logic [6:0] row;
   logic [5:0] column;
   logic [1:0] gap;
@@ -108,7 +112,30 @@ module ilf_sequencer #(
   logic [6:0] row_advanced;
   logic [5:0] column_advanced;
 
+  // registers that the previous beat has not yet moved on
+  logic [6:0] row_q;
+  logic [5:0] column_q;
+  logic [1:0] gap_q;
+  logic [4:0] reserved_q;
+  logic ctu_valid_q;
+  logic [63:0] luma_select_q;
+  logic [63:0] chroma_select_q;
+  logic on_last_row_q;
+  logic final_beat_q;
+
+  assign on_last_row_q = row_q == last_row;
+  assign final_beat_q = on_last_row_q && column_q == 6'd63;
+  assign row = !beat_valid ? row_q : final_beat_q ? 7'd0 : (column_q == 6'd63) ? row_q + 7'd1 : row_q;
+  assign column = beat_valid ? column_q + 6'd1 : column_q;
+  assign gap = beat_valid ? (on_last_row_q ? 2'd2 : 2'd0) : gap_q;
+  assign reserved = reserved_q + (beat_valid ? 5'(window_count(row_q, column_q, last_row)) : 5'd0);
+  assign ctu_valid = ctu_valid_q && !(beat_valid && final_beat_q);
+  assign luma_read_select = beat_valid ? {luma_select_q[62:0], luma_select_q[63]} : luma_select_q;
+  assign chroma_read_select = beat_valid ? {chroma_select_q[62:0], chroma_select_q[63]} : chroma_select_q;
+
   // ready already holds the synchronized reset of its own cycle
+  logic beat_accept;
+
   assign in_ready = ready;
   assign beat_accept = in_valid && in_ready;
   assign on_last_row = row == last_row;
@@ -144,32 +171,28 @@ module ilf_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctu_valid <= 1'b0;
-      row <= '0;
-      column <= '0;
-      gap <= '0;
-      reserved <= '0;
+      ctu_valid_q <= 1'b0;
+      row_q <= '0;
+      column_q <= '0;
+      gap_q <= '0;
+      reserved_q <= '0;
       ready <= 1'b0;
+      beat_valid <= 1'b0;
       picture_active <= 1'b0;
       end_taken <= 1'b0;
-      luma_read_select <= 64'd2;
-      chroma_read_select <= 64'd4;
+      luma_select_q <= 64'd2;
+      chroma_select_q <= 64'd4;
     end else begin
       ready <= rst_n_early && ((in_valid && ready) ? ready_accept : ready_idle);
-      reserved <= beat_accept ? reserved_accept : reserved_idle;
-      if (param_take) begin
-        ctu_valid <= 1'b1;
-      end else if (beat_accept && final_beat) begin
-        ctu_valid <= 1'b0;
-      end
-      if (beat_accept) begin
-        row <= row_advanced;
-        column <= column_advanced;
-        gap <= on_last_row ? 2'd2 : 2'd0;
-        luma_read_select <= {luma_read_select[62:0], luma_read_select[63]};
-        chroma_read_select <= {chroma_read_select[62:0], chroma_read_select[63]};
-      end else begin
-        gap <= gap_idle;
+      beat_valid <= beat_accept;
+      reserved_q <= reserved_idle;
+      gap_q <= gap_idle;
+      ctu_valid_q <= param_take || ctu_valid;
+      if (beat_valid) begin
+        row_q <= row;
+        column_q <= column;
+        luma_select_q <= luma_read_select;
+        chroma_select_q <= chroma_read_select;
       end
       if (picture_start) begin
         picture_active <= 1'b1;
@@ -187,34 +210,40 @@ module ilf_sequencer #(
   assign next_row = row;
   assign next_column = column;
 
-  // tag of the beat in the input register
+  // Tag of the beat in the input register: while beat_valid, the position
+  // registers still hold it; afterwards the tag registers keep it.
   logic tag_clk;
+  logic [6:0] tag_row;
+  logic [5:0] tag_column;
+  logic [6:0] tag_rows;
+  logic tag_first_row;
+  logic tag_first_column;
+  logic tag_picture_end;
 
   ilf_clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (beat_accept),
+    .enable    (beat_valid),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
 
   always_ff @(posedge tag_clk) begin
-    beat_row <= row;
-    beat_column <= column;
-    beat_rows <= current.ctu_rows;
-    beat_first_row <= current.first_row;
-    beat_first_column <= current.first_col;
-    beat_picture_end <= current.pic_end;
+    tag_row <= row_q;
+    tag_column <= column_q;
+    tag_rows <= current.ctu_rows;
+    tag_first_row <= current.first_row;
+    tag_first_column <= current.first_col;
+    tag_picture_end <= current.pic_end;
   end
 
+  assign beat_row = beat_valid ? row_q : tag_row;
+  assign beat_column = beat_valid ? column_q : tag_column;
+  assign beat_rows = beat_valid ? current.ctu_rows : tag_rows;
+  assign beat_first_row = beat_valid ? current.first_row : tag_first_row;
+  assign beat_first_column = beat_valid ? current.first_col : tag_first_column;
+  assign beat_picture_end = beat_valid ? current.pic_end : tag_picture_end;
+
   // lanes take the context while the beat of (1, 0) sits in the input register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      ctx_load <= 1'b0;
-    end else begin
-      beat_valid <= beat_accept;
-      ctx_load <= beat_accept && row == 7'd1 && column == 6'd0;
-    end
-  end
+  assign ctx_load = beat_valid && row_q == 7'd1 && column_q == 6'd0;
 
 endmodule

@@ -4,7 +4,7 @@ module ilf_window (
   input  logic                    scan_en,
 
   // acceptance cycle of the next beat
-  input  logic                    beat_accept,
+  input  logic                    read_open,
   input  logic [6:0]              next_row,
   input  logic [5:0]              next_column,
   input  logic [63:0]             luma_read_select,
@@ -158,23 +158,29 @@ module ilf_window (
   assign chroma_outer_on = |bif_on[5:4];
   assign read_last_rows = next_row + 7'd2 >= beat_rows;
 
+  // The reads load in every cycle in which in_ready offers to take a beat, so
+  // that no stream input reaches their gates. A cycle without a beat loads
+  // the rows of the same next position, which the beat then loads again; the
+  // window reads them only in the cycles after a beat, and in_ready is low in
+  // the two cycles after a beat of the last group row, which the schedule
+  // below reads.
   ilf_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (beat_accept),
+    .enable    (read_open),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   ilf_clock_gate u_luma_read_outer_gate (
     .clk       (clk),
-    .enable    (beat_accept && (luma_outer_on || read_last_rows)),
+    .enable    (read_open && (luma_outer_on || read_last_rows)),
     .scan_en   (scan_en),
     .gated_clk (luma_read_outer_clk)
   );
 
   ilf_clock_gate u_chroma_read_outer_gate (
     .clk       (clk),
-    .enable    (beat_accept && (chroma_outer_on || read_last_rows)),
+    .enable    (read_open && (chroma_outer_on || read_last_rows)),
     .scan_en   (scan_en),
     .gated_clk (chroma_read_outer_clk)
   );
@@ -208,7 +214,7 @@ module ilf_window (
     .beat_row         (beat_row[5:0]),
     .beat_column      (beat_column),
     .beat_data        (beat_data),
-    .beat_accept      (beat_accept),
+    .read_open        (read_open),
     .next_row         (next_row[5:0]),
     .next_column_zero (next_column == 6'd0),
     .corner_capture   (corner_capture),

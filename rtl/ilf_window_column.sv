@@ -7,7 +7,7 @@ module ilf_window_column (
   input  logic [5:0]       beat_column,
   input  logic [59:0]      beat_data,
 
-  input  logic             beat_accept,
+  input  logic             read_open,
   input  logic [5:0]       next_row,
   input  logic             next_column_zero,
 
@@ -82,7 +82,8 @@ module ilf_window_column (
     end
   end
 
-  // read a row as its first beat is accepted, before this CTU overwrites it
+  // read a row while its first beat is offered (in_ready), before this CTU
+  // overwrites it
   always_comb begin
     read_value = '0;
     for (int row = 0; row < 64; row++) begin
@@ -94,7 +95,7 @@ module ilf_window_column (
 
   ilf_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (beat_accept && next_column_zero),
+    .enable    (read_open && next_column_zero),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
