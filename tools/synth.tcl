@@ -29,8 +29,11 @@ set_keep_registers
 
 read_rtl -top ilf {*}$sources
 
-# clock gates on the flop enables
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# clock gates on the flop enables, except where a stream input drives the
+# enable: those registers keep their multiplexer (clocking notes, Stream inputs)
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {
+  u_input.param_held* u_output.out_data* u_output.out_last* u_output.read_pointer* u_output.write_pointer*
+}
 
 # SLVT costs leakage in idle power, so its cells count larger
 set_layout_estimate -figures {leak_price 0.12}
