@@ -44,30 +44,45 @@ module ilf_input (
   // parameter queue of one word, without the reserved bits
   logic param_accept;
   logic param_ready;
-  logic [43:0] param_held;
 
   assign par_ready = param_ready;
   assign param_accept = par_valid && par_ready;
 
-  // The held word loads on the registered ready alone, so par_valid reaches
-  // no enable: an idle offer loads the register and is never marked valid.
-  // Its registers stay on the free clock beside their pins, with the port
-  // registers' clock offset, since synthesis is told to give them no gate.
+  // The port register takes par_data in every cycle. An offer made while
+  // par_ready was high is the word in the cycle after it, and the held
+  // register keeps it behind a gate that the registered ready opens, so the
+  // port paths have no multiplexer and par_valid reaches no enable.
+  logic [43:0] par_data_q;
+  logic param_offered;
+  logic [43:0] param_held;
+  logic param_clk;
+
   always_ff @(posedge clk) begin
-    if (param_ready) begin
-      param_held <= par_data[43:0];
-    end
+    par_data_q <= par_data[43:0];
   end
 
-  assign param_word = {20'd0, param_held};
+  ilf_clock_gate u_param_gate (
+    .clk       (clk),
+    .enable    (param_offered),
+    .scan_en   (scan_en),
+    .gated_clk (param_clk)
+  );
+
+  always_ff @(posedge param_clk) begin
+    param_held <= par_data_q;
+  end
+
+  assign param_word = {20'd0, param_offered ? par_data_q : param_held};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       param_valid <= 1'b0;
       param_ready <= 1'b0;
+      param_offered <= 1'b0;
     end else begin
       param_valid <= param_valid ? !param_take : param_accept;
       param_ready <= rst_n_early && (param_valid ? param_take : !param_accept);
+      param_offered <= param_ready;
     end
   end
 
