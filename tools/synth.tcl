@@ -32,7 +32,7 @@ read_rtl -top ilf {*}$sources
 # clock gates on the flop enables, except where a stream input drives the
 # enable: those registers keep their multiplexer (clocking notes, Stream inputs)
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {
-  u_input.param_held* u_output.out_data* u_output.out_last* u_output.read_pointer* u_output.write_pointer*
+  u_output.out_data* u_output.out_last* u_output.read_pointer* u_output.write_pointer*
 }
 
 # SLVT costs leakage in idle power, so its cells count larger
