@@ -78,6 +78,7 @@ module ilf #(
     .rst_n_early (core_rst_n_early),
     .scan_en     (scan_en),
     .in_data     (in_data),
+    .beat_ready  (in_ready),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .par_valid   (par_valid),

@@ -5,6 +5,7 @@ module ilf_input (
   input  logic             scan_en,
 
   input  logic [59:0]      in_data,
+  input  logic             beat_ready,
   input  logic             beat_valid,
   output logic [59:0]      beat_data,
 
@@ -16,15 +17,23 @@ module ilf_input (
   input  logic             param_take
 );
 
-  // The port register takes in_data in every cycle, on the free clock and
-  // beside its pin. While the beat that it holds is marked valid it is the
-  // beat; afterwards the held register keeps it, behind a gate that a
-  // register opens, so no stream input reaches a clock gate enable.
+  // The port register takes in_data in every cycle in which in_ready is high,
+  // behind a gate of its own, so that its clock sits in the tree as the gated
+  // registers' do at both corners. While the beat that it holds is marked
+  // valid it is the beat, and afterwards the held register keeps it.
   logic [59:0] in_data_q;
   logic [59:0] beat_held;
+  logic in_port_clk;
   logic beat_clk;
 
-  always_ff @(posedge clk) begin
+  ilf_clock_gate u_in_port_gate (
+    .clk       (clk),
+    .enable    (beat_ready),
+    .scan_en   (scan_en),
+    .gated_clk (in_port_clk)
+  );
+
+  always_ff @(posedge in_port_clk) begin
     in_data_q <= in_data;
   end
 
@@ -42,24 +51,42 @@ module ilf_input (
   assign beat_data = beat_valid ? in_data_q : beat_held;
 
   // parameter queue of one word, without the reserved bits
-  logic param_accept;
-  logic param_ready;
-
-  assign par_ready = param_ready;
-  assign param_accept = par_valid && par_ready;
-
-  // The port register takes par_data in every cycle. An offer made while
-  // par_ready was high is the word in the cycle after it, and the held
-  // register keeps it behind a gate that the registered ready opens, so the
-  // port paths have no multiplexer and par_valid reaches no enable.
+  // The port registers take par_valid and par_data while par_ready is high,
+  // behind a gate that par_ready opens, and an offer made then is known in the
+  // next cycle. par_ready and param_valid are rebuilt from registers alone,
+  // cycle for cycle as a registered ready would give them, so no stream input
+  // reaches more than its own port register.
   logic [43:0] par_data_q;
+  logic par_valid_q;
+  logic par_port_clk;
+  logic param_ready;
   logic param_offered;
-  logic [43:0] param_held;
-  logic param_clk;
+  logic param_accepted;
+  logic param_kept;
+  logic ready_allowed;
+  logic valid_before;
+  logic take_before;
 
-  always_ff @(posedge clk) begin
+  ilf_clock_gate u_par_port_gate (
+    .clk       (clk),
+    .enable    (param_ready),
+    .scan_en   (scan_en),
+    .gated_clk (par_port_clk)
+  );
+
+  always_ff @(posedge par_port_clk) begin
+    par_valid_q <= par_valid;
     par_data_q <= par_data[43:0];
   end
+
+  assign param_accepted = param_offered && par_valid_q;
+  assign param_valid = param_accepted || param_kept;
+  assign param_ready = ready_allowed && (valid_before ? take_before : !param_accepted);
+  assign par_ready = param_ready;
+
+  // held word
+  logic [43:0] param_held;
+  logic param_clk;
 
   ilf_clock_gate u_param_gate (
     .clk       (clk),
@@ -76,13 +103,17 @@ module ilf_input (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      param_valid <= 1'b0;
-      param_ready <= 1'b0;
       param_offered <= 1'b0;
+      param_kept <= 1'b0;
+      ready_allowed <= 1'b0;
+      valid_before <= 1'b0;
+      take_before <= 1'b0;
     end else begin
-      param_valid <= param_valid ? !param_take : param_accept;
-      param_ready <= rst_n_early && (param_valid ? param_take : !param_accept);
       param_offered <= param_ready;
+      param_kept <= param_valid && !param_take;
+      ready_allowed <= rst_n_early;
+      valid_before <= param_valid;
+      take_before <= param_take;
     end
   end
 
