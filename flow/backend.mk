@@ -25,14 +25,14 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/cts.tcl,$(BUILD)/4_cts.log)
 
 # routing
-$(BUILD)/route.sum: $(BUILD)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/route.sum: $(BUILD)/4_cts.odb flow/route.tcl flow/port_registers.tcl $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/5_route.odb: $(BUILD)/route.sum
 	ILF_BUILD=$(BUILD) $(call run_layout,flow/route.tcl,$(BUILD)/5_route.log)
 
 # repair on extracted wires
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/port_registers.tcl $(LAYOUT_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sum

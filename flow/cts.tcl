@@ -85,12 +85,14 @@ puts "clock tree: $gated_srams SRAM clock pins behind their gates on buffers of 
 # padding, so the tree builds the registers that the inputs reach early,
 # within the port skew that sign-off allows at every corner (see the clocking
 # notes). The output registers stay at the mean, because an early launch would
-# need padding on their short paths to the pins.
+# need padding on their short paths to the pins, and so do the registers
+# behind out_ready, which are the output registers and their FIFO.
 source flow/port_registers.tcl
+set output_handshakes {out_ready}
 set port_clock_pins {}
 foreach pair [port_registers] {
   lassign $pair port register
-  if {[get_property [get_ports $port] direction] eq "input"} {
+  if {[get_property [get_ports $port] direction] eq "input" && $port ni $output_handshakes} {
     lappend port_clock_pins $register/CLK
   }
 }
@@ -203,6 +205,8 @@ foreach clock [all_clocks] {
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "clock tree: [port_hold_cells_to_slvt] hold buffers on input port paths take the SLVT cell"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/port_registers.tcl
 
 # routed design at both corners
 define_corners ss ff
@@ -59,6 +60,8 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   # Hold wins over setup here: the input port registers meet both within a
   # few picoseconds at 1.7 GHz, and the 1.5 GHz grade has 78 ps more for setup.
   if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    puts "eco: [port_hold_cells_to_slvt] hold buffers on input port paths take the SLVT cell"
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   }
 

@@ -6,7 +6,8 @@ global_placement -timing_driven -density $place_density
 
 # Each stream port that reaches exactly one register gets it beside its pin,
 # fixed through the rest of global placement, so that the port paths are
-# short wires and their margin does not move with the placement.
+# short wires and their margin does not move with the placement. An output
+# decoded from a few registers (par_ready) gets them in a row beside its pin.
 source flow/port_registers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,38 +20,39 @@ foreach pair [port_registers] {
 }
 set held_registers {}
 dict for {port registers} $registers_of_port {
-  if {[llength [lsort -unique $registers]] != 1} continue
-  set inst [$block findInst [lindex $registers 0]]
-  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  set registers [lsort -unique $registers]
+  set output [expr {[get_property [get_ports $port] direction] eq "output"}]
+  if {[llength $registers] != 1 && !($output && [llength $registers] <= $port_register_group)} continue
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set row [expr {int(round(double($pin_y - [$core yMin]) / $row_height - 0.5))}]
   set x [expr {[$core xMin] + int(round($port_register_inset * $dbu / $site_width)) * $site_width}]
-  $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
-  $inst setPlacementStatus FIRM
-  lappend held_registers $inst
+  foreach register $registers {
+    set inst [$block findInst $register]
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    lappend held_registers $inst
+    incr x [expr {[[$inst getMaster] getWidth] + $site_width}]
+  }
 }
 puts "placement: [llength $held_registers] port registers beside their pins"
 
-# A stream input that enables a clock gate meets the gate well ahead of the
-# mean arrival, so such gates take the SLVT cell, whose setup at SS is about
-# 23 ps shorter than that of the RVT one that synthesis infers.
-set port_gates {}
-foreach port [get_ports $port_streams -filter "direction == input"] {
-  foreach end [get_fanout -from $port -endpoints_only] {
-    if {[get_property $end is_port]} continue
-    set inst [get_property $end instance]
-    if {[get_property [get_property $inst liberty_cell] name] eq $clock_gate_master} {
-      lappend port_gates [get_full_name $inst]
-    }
-  }
+# The input port registers take the SLVT flop, whose setup at SS is about
+# 14 ps shorter than the RVT one's, because their paths start at the port
+# budget and most of them carry hold padding for the fast corner.
+set port_flops 0
+foreach pair [port_registers] {
+  lassign $pair port register
+  if {[get_property [get_ports $port] direction] ne "input"} continue
+  set inst [$block findInst $register]
+  set name [[$inst getMaster] getName]
+  set fast_name [regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$port_register_flavor"]
+  if {$fast_name eq $name} continue
+  $inst swapMaster [[ord::get_db] findMaster $fast_name]
+  incr port_flops
 }
-set port_gates [lsort -unique $port_gates]
-set fast_gate [[ord::get_db] findMaster $port_clock_gate_master]
-foreach name $port_gates {
-  [$block findInst $name] swapMaster $fast_gate
-}
-puts "placement: [llength $port_gates] clock gates enabled from stream inputs take $port_clock_gate_master"
+puts "placement: $port_flops input port registers take the $port_register_flavor flop"
 
 # scan chains by placement
 set scan_chain_file $build/scan_chains.txt

@@ -19,3 +19,27 @@ proc port_registers {} {
   }
   return $pairs
 }
+
+# Hold buffers on the input ports' paths take the SLVT cell one size up, whose
+# delay at FF is about the same and at SS 10 to 20% shorter, because the
+# padding that hold needs at FF costs twice its delay at SS there.
+proc port_hold_cells_to_slvt {} {
+  set larger {
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL
+  }
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach port [get_ports $::port_streams -filter "direction == input"] {
+    foreach cell [get_fanout -from $port -only_cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![dict exists $larger $name]} continue
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $name]]
+      incr swapped
+    }
+  }
+  return $swapped
+}

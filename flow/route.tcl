@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/port_registers.tcl
 
 # design with its tree, at both corners
 define_corners ss ff
@@ -26,6 +27,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "global route: [port_hold_cells_to_slvt] hold buffers on input port paths take the SLVT cell"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_congestion_repair.rpt

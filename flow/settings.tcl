@@ -97,9 +97,10 @@ set place_density 0.70
 set setup_margin 10
 # register of a stream port this far inside the core from its pin, um
 set port_register_inset 1.0
-# clock gates that synthesis infers, and the faster one for gates enabled from a stream input
-set clock_gate_master ICGx1_ASAP7_75t_R
-set port_clock_gate_master ICGx1_ASAP7_75t_SL
+# most registers of an output port that are placed beside its pin
+set port_register_group 6
+# flavour of the input port registers
+set port_register_flavor SL
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -108,7 +109,7 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
 # clock of the stream ports' registers against the tree, ps
-set port_register_latency -25
+set port_register_latency -5
 set clock_max_slew 40
 set clock_cluster_size 30
 set clock_cluster_diameter 50
