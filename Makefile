@@ -1,4 +1,4 @@
-THREADS ?= 8
+THREADS ?= 4
 BUILD := build/ilf
 SIGNOFF_OUT ?= build/signoff-flow
 DESIGN_JSON ?= design.json
@@ -95,13 +95,20 @@ test:
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
+# the layout's checks go side by side once the layout is built, each with a
+# share of the cores
+.PHONY: test-layout-signoff test-layout-checks
+
 test-layout:
 	$(MAKE) $(FLOW_TARGET)
-	$(MAKE) early
+	$(MAKE) -k -j 4 early test-layout-signoff equiv test-layout-checks THREADS=4
+
+test-layout-signoff:
 	signoff run $(SIGNOFF_FAST_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
-	$(MAKE) equiv
+
+test-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case
-	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-cases
+	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-port-gates check-cases
 
 # layout picture for the README, coloured by unit
 LAYOUT_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -134,7 +141,7 @@ signoff-run: final gds views
 	exit $$status
 
 own-checks: views
-	$(MAKE) equiv scan-sim check-floorplan check-views check-lef-pins check-bench-rules check-reset-x check-slvt check-gated
+	$(MAKE) equiv scan-sim check-floorplan check-views check-lef-pins check-bench-rules check-reset-x check-slvt check-gated check-port-gates
 
 power-runs: final
 	$(MAKE) -j 3 check-power-runs
@@ -143,13 +150,15 @@ power-runs: final
 power-checks: power-runs
 	$(MAKE) check-power-ratio check-power-goals check-power-goals-fast power-breakdown port-timing clock-tree
 
-# Every phase runs, and a miss in one fails the target at the end. The own
-# checks go beside the sign-off run with fewer threads.
+# Every phase runs, and a miss in one fails the target at the end. Each
+# sign-off runs alone on the machine, since one takes up to 16 GB and the
+# power runs beside it ran out of memory; the own checks and the power runs
+# then go side by side.
 SIDE_THREADS ?= 4
 
 signoff: final gds views
 	status=0; \
-	$(MAKE) -k -j 2 signoff-run own-checks THREADS=$(SIDE_THREADS) || status=1; \
-	$(MAKE) -k power-runs || status=1; \
+	$(MAKE) -k signoff-run || status=1; \
+	$(MAKE) -k -j 2 own-checks power-runs THREADS=$(SIDE_THREADS) || status=1; \
 	$(MAKE) -k power-checks || status=1; \
 	exit $$status
