@@ -402,20 +402,70 @@ fails.
    * - gate and line-buffer rules
      - ``scripts/check_bench_rules.py``
      - ``check-bench-rules``
-     - ``mutant_bif_strength``, ``mutant_reader_running``,
-       ``mutant_context_gate``
+     - the fifteen ``mutant_*`` patches in ``BENCH_RULE_CASES``
      - on the RTL
 
 Each failing case has a make target of its own (``check-floorplan-case``,
 ``scan-sim-case`` and ``check-cases`` for the other five), which passes only
 when the script fails on the case with the expected message. A case of the
-bench rules is a patch that puts one surviving mutant into a copy of the RTL.
-``check-bench-rules-case`` runs core_reset on the unpatched RTL, which must
-pass, and on each patched copy, which must fail with its rule's message. The SLVT and
-gated shares are taken on the synthesized netlist and, once it exists, on the
-final netlist. The power ratios need three sign-off power runs on the routed
-design (``check-power-runs``), one on each of the workload, idle and SAO-only
-runs of the testbench.
+bench rules is a patch that puts one mutant into a copy of the RTL. Three of
+them are the faults that the gate and line-buffer rules were written for, and
+twelve are faults in the control that keeps the stream inputs off the
+clock-gate enables (see Clocking, Stream inputs). ``check-bench-rules-case``
+runs each patched copy in core_reset, or in the run that
+``BENCH_RULE_RUN.<case>`` names where core_reset cannot fail it, and each copy
+must fail with its own message. The unpatched RTL must pass every run used.
+
+======================================= ============= ==================================================
+case                                    run           failure
+======================================= ============= ==================================================
+``mutant_entry_write_held``             stalls        ``unknown out_data``, from a FIFO entry never
+                                                      written
+``mutant_head_gate_shown``              core_reset    first output beat of a CTU wrong
+``mutant_head_hold_unready``            stalls        ``out_valid or out_data changed before the beat
+                                                      ... was taken``
+``mutant_beat_data_swapped``            core_reset    first output beat unknown
+``mutant_param_load_valid``             core_reset    ``traffic stopped``, a word never taken
+``mutant_row_unqualified``              core_reset    ``refused outside the last group row``
+``mutant_reserved_unqualified``         stalls        ``taken with N windows not yet transferred``
+``mutant_ctu_end_ignored``              core_reset    ``took beat (1, 62) with N of its reads not made``
+``mutant_ctx_load_column``              core_reset    first two output columns of a CTU wrong
+``mutant_ctx_load_next``                stalls, seed  gate rule: a bilateral gate open for a CTU that
+                                        3             disables it
+``mutant_param_kept_untaken``           stalls        ``output beat ... taken with none expected``, a
+                                                      word taken twice
+``mutant_param_ready_unheld``           core_reset    ``no word without a picture start after the
+                                                      reset``
+======================================= ============= ==================================================
+
+Three more patches in ``tests/cases/`` pass all twelve runs of the testbench
+and are left out of ``BENCH_RULE_CASES``, because they change only values
+that the design never uses. ``mutant_ctx_load_next`` passes them too, since
+it needs a stall that none of them makes, and the stall run with seed 3 kills
+it in ``check-bench-rules-case``.
+
+=========================== =================================== =====================================================
+case                        change                              why every run passes
+=========================== =================================== =====================================================
+``mutant_beat_data_unheld`` ``beat_data`` is ``in_data_q`` in   The held beat is read only by the two empty shifts
+                            every cycle                         after column 63. Their samples lie right of the CTU
+                                                                and are never available.
+``mutant_read_gate_open``   the window's read registers load    The registers are read only in the cycle of a beat,
+                            in every cycle                      and the edge that accepted it loaded them in both
+                                                                designs.
+``mutant_read_gate_late``   the window's read registers load    From the previous beat on, the rows of the next
+                            on ``beat_valid``                   position are those that the beat will read. Beats
+                                                                alone write the row store, and the rows above are
+                                                                in place before beat (1, 62) is taken.
+=========================== =================================== =====================================================
+
+The first two were also run with the unused values made unknown, and then
+inverted, and all twelve runs still passed.
+
+The SLVT and gated shares are taken on the synthesized netlist and, once it
+exists, on the final netlist. The power ratios need three sign-off power runs
+on the routed design (``check-power-runs``), one on each of the workload, idle
+and SAO-only runs of the testbench.
 
 The floorplan check holds the placed design and the flow's settings to these
 targets:

@@ -29,22 +29,39 @@ check-reset-x-case:
 
 # gate and line-buffer rules, on the RTL with the testbench's probes bound
 BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate_rtl,ilf_tb)" --design $(DESIGN_JSON) --root .
-BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate
+BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate \
+  mutant_entry_write_held mutant_head_gate_shown mutant_head_hold_unready mutant_beat_data_swapped \
+  mutant_param_load_valid mutant_row_unqualified mutant_reserved_unqualified mutant_ctu_end_ignored \
+  mutant_ctx_load_column mutant_ctx_load_next mutant_param_kept_untaken mutant_param_ready_unheld
 BENCH_RULE_RUN := test=core_reset,seed=3
+
+# cases that core_reset misses, with the run that fails them
+BENCH_RULE_RUN.mutant_entry_write_held := test=stalls,seed=2
+BENCH_RULE_RUN.mutant_head_hold_unready := test=stalls,seed=2
+BENCH_RULE_RUN.mutant_reserved_unqualified := test=stalls,seed=2
+BENCH_RULE_RUN.mutant_param_kept_untaken := test=stalls,seed=2
+# the testbench's runs never drop in_valid between beats (0, 63) and (1, 0);
+# this seed of the stall run does
+BENCH_RULE_RUN.mutant_ctx_load_next := test=stalls,seed=3
+
+bench_rule_run = $(or $(BENCH_RULE_RUN.$(1)),$(BENCH_RULE_RUN))
+BENCH_RULE_RUNS = $(sort $(foreach case,$(BENCH_RULE_CASES),$(call bench_rule_run,$(case))))
 
 check-bench-rules:
 	$(BENCH_RULES) --work $(CHECKS)/bench_rules
 
-# each case is the RTL with one mutant patched in, and must fail the run that
-# the unpatched RTL passes
+# Each case is the RTL with one mutant patched in, and must fail a run that the
+# unpatched RTL passes. The mutant cases left out of the list survive every run
+# of the testbench (see Verification, Project scripts).
 check-bench-rules-case:
 	mkdir -p $(CHECKS)
-	$(BENCH_RULES) --work $(CHECKS)/bench_rules_clean --runs $(BENCH_RULE_RUN) > $(CHECKS)/bench_rules_clean.txt
-	for case in $(BENCH_RULE_CASES); do \
-	  rm -rf $(CHECKS)/$$case && mkdir -p $(CHECKS)/$$case && cp -r rtl $(CHECKS)/$$case/ || exit 1; \
-	  patch -s -p1 -d $(CHECKS)/$$case < tests/cases/$$case/$$(ls tests/cases/$$case) || exit 1; \
-	  ! $(BENCH_RULES) --work $(CHECKS)/$$case/work --rtl $(CHECKS)/$$case/rtl --runs $(BENCH_RULE_RUN) \
-	    > $(CHECKS)/$$case.txt || exit 1; \
+	$(BENCH_RULES) --work $(CHECKS)/bench_rules_clean --runs $(BENCH_RULE_RUNS) > $(CHECKS)/bench_rules_clean.txt
+	for entry in $(foreach case,$(BENCH_RULE_CASES),$(case):$(call bench_rule_run,$(case))); do \
+	  name=$${entry%%:*}; run=$${entry#*:}; \
+	  rm -rf $(CHECKS)/$$name && mkdir -p $(CHECKS)/$$name && cp -r rtl $(CHECKS)/$$name/ || exit 1; \
+	  patch -s -p1 -d $(CHECKS)/$$name < tests/cases/$$name/$$(ls tests/cases/$$name) || exit 1; \
+	  ! $(BENCH_RULES) --work $(CHECKS)/$$name/work --rtl $(CHECKS)/$$name/rtl --runs $$run \
+	    > $(CHECKS)/$$name.txt || exit 1; \
 	done
 	grep -q "^  BENCH FAIL .*: gate rule: lane [0-3] (component 0) bilateral gate open for picture [0-9]* CTU" \
 	  $(CHECKS)/mutant_bif_strength.txt
@@ -52,6 +69,27 @@ check-bench-rules-case:
 	  $(CHECKS)/mutant_reader_running.txt
 	grep -Eq "^  BENCH FAIL .*: gate rule: lane 0 \(component 0\) bilateral gate (open|unknown) after" \
 	  $(CHECKS)/mutant_context_gate.txt
+	grep -Eq "^  BENCH FAIL .*: unknown out_data x{15}$$" $(CHECKS)/mutant_entry_write_held.txt
+	grep -Eq "^  BENCH FAIL .*: picture [0-9]+ CTU \([0-9]+, [0-9]+\) h [0-9]+ group \(0, 0\): expected [0-9a-f]{15}, got [0-9a-f]{15}$$" \
+	  $(CHECKS)/mutant_head_gate_shown.txt
+	grep -q "^  BENCH FAIL .*: out_valid or out_data changed before the beat [0-9a-f]* was taken" \
+	  $(CHECKS)/mutant_head_hold_unready.txt
+	grep -Eq "^  BENCH FAIL .*: picture 0 CTU \(0, 0\) h [0-9]+ group \(0, 0\): expected [0-9a-f]{15}, got x{15}$$" \
+	  $(CHECKS)/mutant_beat_data_swapped.txt
+	grep -Eq "^  BENCH FAIL .*: traffic stopped: [0-9]+ beats and [0-9]+ words not taken" \
+	  $(CHECKS)/mutant_param_load_valid.txt
+	grep -q "^  BENCH FAIL .*: beat of group ([0-9]*, [0-9]*) refused outside the last group row" \
+	  $(CHECKS)/mutant_row_unqualified.txt
+	grep -q "^  BENCH FAIL .*: beat of group ([0-9]*, [0-9]*) taken with [0-9]* windows not yet transferred" \
+	  $(CHECKS)/mutant_reserved_unqualified.txt
+	grep -Eq "^  BENCH FAIL .*: line-buffer rule: picture [0-9]+ CTU \([0-9]+, [0-9]+\) took beat \(1, 62\) with [0-9]+ of its reads not made" \
+	  $(CHECKS)/mutant_ctu_end_ignored.txt
+	grep -Eq "^  BENCH FAIL .*: picture [0-9]+ CTU \([0-9]+, [0-9]+\) h [0-9]+ group \(0, [01]\): expected [0-9a-f]{15}, got" \
+	  $(CHECKS)/mutant_ctx_load_column.txt
+	grep -Eq "^  BENCH FAIL .*: gate rule: lane [0-9] \(component [0-9]\) bilateral gate open for picture [0-9]+ CTU" \
+	  $(CHECKS)/mutant_ctx_load_next.txt
+	grep -Eq "^  BENCH FAIL .*: output beat [0-9a-f]{15} taken with none expected" $(CHECKS)/mutant_param_kept_untaken.txt
+	grep -q "^  BENCH FAIL .*: no word without a picture start after the reset" $(CHECKS)/mutant_param_ready_unheld.txt
 
 # cell mix and clock gating of the netlists
 check-slvt: $(BUILD)/1_synth.v
@@ -144,7 +182,7 @@ check-power-ratio-case:
 	  $(POWER_GOALS) > $(CHECKS)/power_goals_missed.txt
 	grep -q "^FAIL power_ratio workload: .* mW of standard-cell power (at most 31.2 mW)" $(CHECKS)/power_goals_missed.txt
 
-check-cases: check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case check-lef-pins-case \
+check-cases: check-port-gates-case check-reset-x-case check-slvt-case check-gated-case check-power-ratio-case check-views-case check-lef-pins-case \
   check-bench-rules-case
 
 # hand-off views, opened as the chip's integration opens them
@@ -264,3 +302,23 @@ power-estimate: $(BUILD)/$(ESTIMATE_STAGE).odb
 	python3 scripts/power_breakdown.py --netlist $(ESTIMATE)/workload.tsv.v --libraries $(POWER_LIBRARIES) --work $(ESTIMATE) \
 	  --tables $(foreach run,$(POWER_RUNS),$(run)=$(ESTIMATE)/$(run).tsv) > $(ESTIMATE).txt || (cat $(ESTIMATE).txt; false)
 	cat $(ESTIMATE).txt
+
+# no stream input reaches a clock-gate enable, and the registers each one reaches
+.PHONY: check-port-gates check-port-gates-case
+
+check-port-gates: $(BUILD)/1_synth.v
+	mkdir -p $(CHECKS)
+	for netlist in $(CHECK_NETLISTS); do \
+	  name=$$(basename $$netlist .v); \
+	  PORT_NETLIST=$$netlist PORT_REPORT=$(CHECKS)/port_gates_$$name.txt \
+	    $(call run_layout,scripts/port_gates.tcl,$(CHECKS)/port_gates_$$name.log); \
+	  status=$$?; tail -1 $(CHECKS)/port_gates_$$name.txt; [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-port-gates-case:
+	mkdir -p $(CHECKS)
+	! PORT_NETLIST=tests/cases/port_gate_enable/netlist.v PORT_REPORT=$(CHECKS)/port_gates_case.txt \
+	  $(call run_layout,scripts/port_gates.tcl,$(CHECKS)/port_gates_case.log)
+	grep -q "^miss	in_valid	u_gate/ENA$$" $(CHECKS)/port_gates_case.txt
+	grep -q "^miss	out_ready	u_gate/ENA$$" $(CHECKS)/port_gates_case.txt
+	grep -q "^FAIL port_gates: 2 clock-gate enables reached from stream inputs" $(CHECKS)/port_gates_case.txt

@@ -158,12 +158,11 @@ module ilf_window (
   assign chroma_outer_on = |bif_on[5:4];
   assign read_last_rows = next_row + 7'd2 >= beat_rows;
 
-  // The reads load in every cycle in which in_ready offers to take a beat, so
-  // that no stream input reaches their gates. A cycle without a beat loads
-  // the rows of the same next position, which the beat then loads again; the
-  // window reads them only in the cycles after a beat, and in_ready is low in
-  // the two cycles after a beat of the last group row, which the schedule
-  // below reads.
+  // The reads load in every cycle in which in_ready is high, so that no
+  // stream input reaches their gates. A cycle without a beat loads the rows of
+  // the same next position, which the beat's own cycle loads again. Only the
+  // empty shifts after column 63 can see a later load, and the samples that
+  // they take lie right of the CTU and are masked.
   ilf_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (read_open),
