@@ -139,9 +139,11 @@ Port registers
 ==============
 
 A port register is a register at the far end of a stream port's path. There
-are 183, of which 164 are the only register that their port reaches. After
-the first global placement the placement stage puts each of the 164 one
-micron inside the core beside its pin, and holds it there until global
+are 249 (63 behind the ``in_`` ports, 47 behind the ``par_`` ports and 139
+behind the ``out_`` ports). After the first global placement the placement
+stage puts 168 of them one micron inside the core beside their pins: each
+register that is the only one its port reaches, and the five registers that
+``par_ready`` is decoded from, in a row. They are held there until global
 placement is done. The wide buses then reach their registers over a few
 microns instead of 70 to 150 um, and their paths no longer move with the
 placement.
@@ -166,63 +168,92 @@ The tree builds an offset at FF of only 0.4 to 0.75 times the one at SS
 bound. Hold padding on the input ports therefore cannot be removed within
 the bound.
 
-The tree is asked for the registers that the inputs reach 25 ps ahead of the
-mean (16 ps up to release 1.2). The offset that it builds differs between the
+The tree is asked for the registers that the inputs reach 5 ps ahead of the
+mean (25 ps in release 1.3 and 16 ps up to release 1.2), except those behind
+``out_ready``, which are the output registers and their FIFO. The offset that it builds differs between the
 corners: in r25 the parameter registers lay about 50 ps ahead at SS and within
-7 ps of the mean at FF. The output registers are not offset, because an early launch needs
+7 ps of the mean at FF. The input port registers take the SLVT flop, and the
+hold buffers on the input ports' paths the SLVT cell one size up. The output registers are not offset, because an early launch needs
 padding on their short paths to the pins at FF (129 hold buffers on
 ``out_data`` in the first trial of r15). ``make port-timing`` reports each
 stream's registers against the mean at SS, TT and FF, their distance to the
 pins, the hold buffers on their paths and the worst slack at their ports.
 Sign-off checks the port skew on every run.
 
-Clock gates whose enables come straight from a stream input (``in_valid``
-and ``out_ready`` into the window's read gates and the output FIFO's gates,
-45 in all) see the clock 100 to 190 ps ahead of the mean. They take the SLVT
-clock gate, whose setup at SS is about 34 ps against 57 ps for the RVT gate
-that synthesis infers (the LVT gate up to release 1.2, 41 ps). With the RVT
-gate these were the worst input paths of most trials of r15, down to -7.4 ps.
+Stream inputs
+=============
+
+No stream input reaches a clock-gate enable. A gate is clocked 100 to 190 ps
+ahead of the mean, so an enable that starts at a port budget counted from the
+mean loses that much of the period (release 1.3 missed the fast grade on
+these paths, r26). Each gate therefore opens on registered state, and the
+stream inputs reach only multiplexers and the registers in the table.
+
+======================= ========================================= =====================================
+input                   registers it reaches                      gate that holds the value
+======================= ========================================= =====================================
+``in_data``             ``in_data_q``, every cycle                ``beat_held``, opened by
+                                                                  ``beat_valid``
+``in_valid``            ``in_ready``, ``beat_valid``              none
+``par_data``            ``par_data_q``, every cycle               ``param_held``, opened by
+                                                                  ``param_offered`` (``par_ready``
+                                                                  a cycle late)
+``par_valid``           ``par_ready``, ``param_valid``            none
+``out_ready``           ``out_data``, ``out_valid``, FIFO count   output register gate, opened while a
+                        and pointers, ``output_taken``, picture   beat is shown or offered
+                        state in the sequencer
+======================= ========================================= =====================================
+
+The sequencer's position, credit count, gap and read selects are registered
+one cycle late, in the cycle in which the accepted beat sits in the input
+register (``beat_valid``). The values that the old registers held are rebuilt
+from them and ``beat_valid`` without a register, so ``in_ready``, the read
+selects and the tags behave exactly as before. The window's read registers
+load in every cycle in which ``in_ready`` is high. A cycle without a beat
+loads the rows of the same next position, which the beat then loads again.
+The window shifts them in only in the cycle after a beat. The empty shifts
+after column 63 of the last group row can see a later load, but the samples
+that they take lie right of the CTU and are masked. The output FIFO writes every lane beat at its write
+pointer, and only the pointer says whether the entry counts, so a beat that
+passes straight to ``out_data`` leaves an unused copy. ``make check-port-gates``
+traces every stream input through the synthesized and the final netlist and
+fails on any clock-gate enable that it reaches.
 
 Closing at 1.7 GHz
 ==================
 
-Release 1.2's layout misses the fast grade by 57.6 ps at SS (r25). Its 609
-failing endpoints fall into four classes, each with its lever.
+Release 1.3's layout missed the fast grade by 21.4 ps at SS (r26), on the
+gate enables behind ``out_ready`` and ``in_valid`` and on the parameter input
+registers. Release 1.4 removes the first two classes in the RTL (Stream
+inputs) and closes the third with the port registers' clocking and cells
+(r27).
 
 =================================== ============ ==================================================
-class                               worst        lever
+class                               worst, 1.3   lever in release 1.4
 =================================== ============ ==================================================
-stream inputs into clock gate       -50 ps       SLVT gate for a shorter setup; copies of the gate
-enables (``in_valid``,                           beside its registers, so that the gate is clocked
-``out_ready``)                                   later
-parameter input registers           -58 ps       offset of 25 ps ahead of the mean, so that hold
-(``par_valid``, ``par_data``)                    needs less padding, which costs 2.5 times its FF
-                                                 delay at SS
-bilateral sums and terms, CC-SAO    -61 ps       synthesis and every repair at 588.24 ps, and the
-class, lane output                               router's high effort
-line-buffer and window requests     -60 ps       as above
+``out_ready`` into the FIFO entry   -17.0 ps     entries written on every lane beat, output register
+and output register gates                        gate opened on registered state
+``in_valid`` into the beat, tag,    -10.1 ps     gates opened by ``in_ready`` and ``beat_valid``,
+window read and sequencer gates                  sequencer state registered a cycle late
+``par_data`` and ``par_valid``      -16.5 ps     port registers behind a gate of their own and
+into the parameter registers                     without a load multiplexer, SLVT flops and SLVT
+                                                 hold buffers, ``par_valid`` into one register
 =================================== ============ ==================================================
 
-The lanes and the window took the new target and the higher effort: their
-worst went from -61 ps to -13 ps in the flow's own extraction, and setup
-repair at a margin of 25 ps instead of 10 made the routed result worse
-(-43 ps). The offset and the SLVT gates took the whole layout from -48 ps to
--21.4 ps in sign-off. Copies of the gates beside their registers (106 copies
-of 21 gates) moved each gate's clock by only about 40 ps, because the tree
-still builds a buffer below each copy, while the enable, now fanned out to the
-copies across the die, grew by 60 ps. The tree builder's own gate copies,
-skew on purpose and gates marked as tree leaves gave no copies, no skew or an
-unbuffered tree. Gates of the clock buffers' Vt (LVT) for every gate did not
-bring the input registers' offset at SS and FF together within the spread of
-the flow. None of these is taken.
+The parameter stream binds once the gates are gone. Its budget leaves 201 ps
+inside the block, and at FF its paths need about 48 ps of minimum delay (the
+5% derates on both ends of about 210 ps of latency, 8 ps of hold uncertainty
+and the 10 ps goal). The hold buffers that give that delay cost twice as much
+at SS with the RVT cell, and 1.7 times with the SLVT cell one size up, which
+has about the same delay at FF. A port register on the free clock lies about
+20 ps ahead of the mean at SS and only 4 ps at FF, because its branch has
+LVT buffers where the mean registers' branches have RVT gates. Behind a gate
+of its own it is ahead by about half as much at FF as at SS. The offset that
+the tree is asked for, 25 ps in release 1.3, therefore costs setup at SS at
+about five times the hold that it saves at FF, and is now 5 ps.
 
-The remaining misses at 1.7 GHz are the gate enables behind ``out_ready`` and
-``in_valid`` and the parameter registers, whose hold and setup windows at the
-two corners overlap by only a few picoseconds with the offset that the tree
-builds. Closing them needs the enables computed a cycle earlier or the
-output FIFO's entries written without ``out_ready``, which is a change of the
-pipeline and its clock gating, and is left open (see the runs).
-
+Copies of the gates, skew on purpose and a Vt for every gate (release 1.3's
+trials in r25) are not taken.
 
 Lane pipeline
 =============
@@ -385,16 +416,19 @@ window CC-SAO centre                    1 a lane      window load, and CC-SAO is
 held columns, outer samples             2             a shift, and the plane filters
                                                       bilaterally or the beat lies in the
                                                       last two group rows
+read registers                          1             ``in_ready`` (an offer can be taken)
 read registers, outer samples           2             as the held columns' outer samples,
-                                                      for the beat being accepted
+                                                      while ``in_ready`` is high
 groups of entries                       1 a group     write of any entry of the group
 row storage, rows above and column      1 an entry    write of that entry, below the
 buffer entries                                        group's gate
-input register                          1             a transfer
-parameter queue                         1             the queue is free
+held beat                               1             a beat in the input register
+                                                      (``beat_valid``)
+held parameter word                     1             the queue was free a cycle before
 line-buffer requests and read data      1 a register  its load
 SRAM macros                             1 an SRAM     an access
-output FIFO entries, output register    1 an entry    push, or load of the output
+output FIFO entries                     1 an entry    a lane beat at the write pointer
+output register                         1             a beat is shown or offered
 configuration registers, all            1             an applied ring write, or reset
 configuration registers                 1 a register  write or reset, below the gate
                                                       of all
@@ -427,8 +461,8 @@ A filter is disabled for a CTU when its enable in the parameter word is clear.
 A bilateral filter of strength 0 and an SAO filter of type off count as
 disabled too. The clock of a disabled filter is stopped, its registers hold,
 its logic does not toggle, and its offset enters the sum as zero. The
-flip-flops left ungated are the handshakes, synchronizers, FIFO pointers and
-counters, the window's fill state, the stage valids, the CC-SAO read flags,
+flip-flops left ungated are the input port registers (``in_data_q``,
+``par_data_q``), the handshakes, synchronizers, FIFO pointers and counters, the window's fill state, the stage valids, the CC-SAO read flags,
 the line-buffer readers' control and the sequencer state.
 
 An SRAM's clock runs only in a cycle with an access (and in shift, through

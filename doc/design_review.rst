@@ -27,6 +27,25 @@ r22, trial g5). No finding changed the function. The testbench of release 1.1
 is locked, so the cases are covered by its runs as they stand and by
 sign-off's checks on the new layout.
 
+The change that opens every clock gate on registered state alone, for setup
+at 1.7 GHz (commit 7005da0, with the synthesis exceptions of commit d387fe5),
+was reviewed against the specification, the interface and the clocking notes
+in six cases, R27 to R32. None failed. The ports behave as in release 1.3,
+and every internal value that a later stage reads is the one that the
+specification requires. The twelve runs of the locked testbench passed on the
+RTL of commit 7005da0, bit-exact against the model. Directed tests that are
+not part of the bench ran the same RTL beside that of release 1.3 on the same
+inputs and compared the ports and the values that a later stage reads in every
+cycle, under the twelve bench runs, under three more seeds of eight runs and
+under a stimulus of their own. They found no difference. The sign-off bench
+run (16 of 16 items) and the same directed tests were also run with the
+parameter queue of commit 6045e27, which followed, with the same results. The
+final parameter queue of commit f691129, whose port registers sit behind a
+gate of their own and whose ``par_ready`` and ``param_valid`` are rebuilt from
+registers, passed the twelve bench runs in the same side-by-side comparison
+with no difference. The directed tests are kept outside the repository. The
+synthesis, layout and sign-off of the change are in run r27.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -166,4 +185,34 @@ sign-off's checks on the new layout.
      - low
      - None needed, since the gates were not taken.
      - this document set
+   * - R27
+     - A beat from the lanes while the FIFO is empty. With ``out_valid`` low it loads ``out_data`` whatever ``out_ready`` is. With ``out_valid`` high and ``out_ready`` low it is written at the write pointer, the pointer advances and the count becomes 1. With both high it replaces the beat just taken. The entry at the write pointer is written in every case, but a bypassed beat moves neither pointer nor the count, so that entry is written again before it is read. Nothing failed.
+     - none
+     - None needed.
+     - testbench run ``test=stalls``, bit-exact against the model, and the directed test against release 1.3 with bypassed beats while ``out_valid`` is low, while ``out_ready`` is low and while it is high, with no difference at the ports, in the FIFO head or in the pointers
+   * - R28
+     - The FIFO holds 11 beats (its depth) behind a shown beat. The credits then leave no window in the lanes, because a window is counted until the cycle after its transfer, so no entry is written. With ``out_ready`` low the head gate is open and the output registers hold their beat. With ``out_ready`` high the head beat loads ``out_data``, the read pointer advances and the count falls to 10. Nothing failed.
+     - none
+     - None needed.
+     - ``test=stalls``, and the directed test with ``out_ready`` held low for 40 to 100 cycles at a time, which fills the FIFO with ``out_ready`` low and with it high, and a core reset with the FIFO full
+   * - R29
+     - A cycle with ``in_valid``, ``out_ready`` and ``par_valid`` low, the first after the core reset, after the ring reset and after both, at power-up and in mid-picture. ``in_ready``, ``par_ready`` and ``out_valid`` are low in it, because their registers take ``rst_n_early`` and were cleared at the last edge of the reset. ``beat_valid`` and the registers behind the rebuilt position, budget and ``ctu_valid`` leave reset together, so these read 0 and the read selects their reset value. The held parameter word does not load, because ``par_ready`` is low. The ring reset reaches none of the changed registers. Nothing failed.
+     - none
+     - None needed.
+     - the directed test with a stall in the first cycle after the power-up, core, ring and joint resets, which also checks that the three handshakes are low throughout the core reset, and ``test=core_reset``, ``test=ring_reset`` and ``test=both_resets``, whose first cycle after a reset carries an offer or ``out_ready``
+   * - R30
+     - A parameter word offered while the queue holds one that is not yet taken. ``par_ready`` is low, so the held word does not load and the offer is ignored. The next word can be taken in the cycle after ``param_take``, when ``par_ready`` is high again. An idle cycle with ``par_ready`` high loads the held word from ``par_data`` but does not mark it valid. In commit 6045e27 the held word loads instead from a port register a cycle later, and in commit f691129 that port register and the one of ``par_valid`` load only while ``par_ready`` is high, with ``par_ready`` and ``param_valid`` rebuilt from registers. Both give the same word, ``par_ready`` and ``param_valid`` in every cycle. Nothing failed.
+     - none
+     - None needed.
+     - ``test=stalls`` and ``test=picture_edges``, and the directed test, whose idle cycles drive random ``par_data`` and whose start words wait behind a picture in flight
+   * - R31
+     - The final beat (h-1, 63) of the CTU with the picture-end flag. The rebuilt ``ctu_valid`` falls in the cycle in which that beat is in the input register, as the register of release 1.3 did, so the next word can be taken from then on. ``out_last`` travels with the beat through the FIFO or the bypass, and ``picture_end`` is raised in the cycle in which the beat is transferred. The next picture's start word waits in the queue until then and until a commit. Nothing failed.
+     - none
+     - None needed.
+     - ``test=picture_edges`` and ``test=configuration``, and the directed test with two pictures back to back, the second start word offered before the first picture ends
+   * - R32
+     - An ``in_valid`` stall with ``in_ready`` high in mid-row, at column 0 and in the last group row. The read registers now load at every such edge, but the position and read selects stay those of the next beat, and the beat's own edge loads them again. That value is what the region shifts in the next cycle. At column 0 the column buffer's read gives the same row each time, because its entry is written only at column 63. In the last group row ``in_ready`` is low for two cycles after each beat, and for four after the final beat, because the next fill waits for the line-buffer writers' last words. The read registers therefore hold through the two empty shifts. A stall edge can load the outer read registers where the beat's edge does not (when ``bif_on`` changes at the context load), but the region then does not shift those bits in. Nothing failed.
+     - none
+     - None needed.
+     - ``test=stalls``, with such stalls in mid-row, at column 0 and in the last group row, and the directed test, which has the same stalls in CTUs of different filter classes and compares the region's read inputs in every shift that takes them
 

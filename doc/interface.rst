@@ -43,8 +43,9 @@ Streams
 =======
 
 A transfer takes place on a rising ``clk`` edge at which valid and ready are
-both high. ``in_ready``, ``par_ready`` and ``out_valid`` come from registers and
-never depend on the same cycle's ``in_valid``, ``par_valid`` or ``out_ready``.
+both high. ``in_ready`` and ``out_valid`` come straight from registers, and
+``par_ready`` from two levels of logic on registers beside its pin. None of them depends
+on the same cycle's ``in_valid``, ``par_valid`` or ``out_ready``.
 Once ``out_valid`` is high it stays high, with ``out_data`` unchanged, until the
 beat is taken. The block does not require an offered input to be held.
 
