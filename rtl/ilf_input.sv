@@ -88,9 +88,11 @@ module ilf_input (
   logic [43:0] param_held;
   logic param_clk;
 
+  // the held copy loads only with a word taken, since par_ready stays high
+  // while the block waits for a picture
   ilf_clock_gate u_param_gate (
     .clk       (clk),
-    .enable    (param_offered),
+    .enable    (param_accepted),
     .scan_en   (scan_en),
     .gated_clk (param_clk)
   );
