@@ -30,6 +30,7 @@ proc extracted_timing {spef} {
 # 320 ps in r07, so data nets are held to a tighter transition here.
 set_max_transition $eco_max_slew [current_design]
 
+
 lassign [extracted_timing $build/5_eco_before.spef] setup hold
 set slew_violations [sta::max_slew_violation_count]
 puts [format "eco: extracted setup slack %.1f ps, hold slack %.1f ps, %d pins over %g ps" \
@@ -64,6 +65,16 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
     puts "eco: [port_hold_cells_to_slvt] hold buffers on input port paths take the SLVT cell"
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   }
+
+  # Sign-off's extraction read hold at FF up to 2.2 ps below this one on the
+  # out_ready paths (r27), so everything but the other stream inputs' paths,
+  # whose setup a wider margin would break at 1.7 GHz, is repaired again to
+  # 3 ps above the goal.
+  set eco_hold_margin [expr {$hold_margin + 3}]
+  set kept_nets [port_path_nets {in_valid in_data[*] par_valid par_data[*]}]
+  set_dont_touch $kept_nets
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  unset_dont_touch $kept_nets
 
   # only new and resized cells move
   set locked {}

@@ -43,3 +43,18 @@ proc port_hold_cells_to_slvt {} {
   }
   return $swapped
 }
+
+# nets on the paths from the given input ports to their registers
+proc port_path_nets {ports} {
+  set nets {}
+  foreach port [get_ports $ports] {
+    lappend nets [get_nets -of_objects $port]
+    foreach cell [get_fanout -from $port -only_cells] {
+      if {[get_full_name $cell] eq "" || [get_property [get_property $cell liberty_cell] is_sequential]} continue
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend nets [get_nets -quiet -of_objects $pin]
+      }
+    }
+  }
+  lsort -unique [concat {*}$nets]
+}
