@@ -432,8 +432,8 @@ case                                    run           failure
 ``mutant_ctx_load_column``              core_reset    first two output columns of a CTU wrong
 ``mutant_ctx_load_next``                stalls, seed  gate rule: a bilateral gate open for a CTU that
                                         3             disables it
-``mutant_param_kept_untaken``           stalls        ``output beat ... taken with none expected``, a
-                                                      word taken twice
+``mutant_param_kept_untaken``           stalls        a word taken twice: a line-buffer read where no
+                                                      access is due, or an output beat not expected
 ``mutant_param_ready_unheld``           core_reset    ``no word without a picture start after the
                                                       reset``
 ======================================= ============= ==================================================

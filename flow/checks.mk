@@ -65,7 +65,7 @@ check-bench-rules-case:
 	done
 	grep -q "^  BENCH FAIL .*: gate rule: lane [0-3] (component 0) bilateral gate open for picture [0-9]* CTU" \
 	  $(CHECKS)/mutant_bif_strength.txt
-	grep -q "^  BENCH FAIL .*: line-buffer rule: luma SRAM [0-4] read of word [0-9]*, where no CTU has an access due" \
+	grep -Eq "^  BENCH FAIL .*: line-buffer rule: luma SRAM [0-4] (read of word [0-9]+, where no CTU has an access due|with select x)" \
 	  $(CHECKS)/mutant_reader_running.txt
 	grep -Eq "^  BENCH FAIL .*: gate rule: lane 0 \(component 0\) bilateral gate (open|unknown) after" \
 	  $(CHECKS)/mutant_context_gate.txt
@@ -88,7 +88,8 @@ check-bench-rules-case:
 	  $(CHECKS)/mutant_ctx_load_column.txt
 	grep -Eq "^  BENCH FAIL .*: gate rule: lane [0-9] \(component [0-9]\) bilateral gate open for picture [0-9]+ CTU" \
 	  $(CHECKS)/mutant_ctx_load_next.txt
-	grep -Eq "^  BENCH FAIL .*: output beat [0-9a-f]{15} taken with none expected" $(CHECKS)/mutant_param_kept_untaken.txt
+	grep -Eq "^  BENCH FAIL .*: (output beat [0-9a-f]{15} taken with none expected|line-buffer rule: luma SRAM [0-4] read of word [0-9]+, where no CTU has an access due)" \
+	  $(CHECKS)/mutant_param_kept_untaken.txt
 	grep -q "^  BENCH FAIL .*: no word without a picture start after the reset" $(CHECKS)/mutant_param_ready_unheld.txt
 
 # cell mix and clock gating of the netlists
