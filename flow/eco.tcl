@@ -26,6 +26,49 @@ proc extracted_timing {spef} {
   list [worst_slack -max] [worst_slack -min]
 }
 
+# Hold at the input port registers that a repair could not mend without a
+# setup miss: one hold buffer on the path a size or a flavour slower at a
+# time, while the path's setup stays above the floor. A whole new buffer is up
+# to 18 ps at FF where these paths lack a few.
+proc upsize_port_hold_cells {ports margin floor} {
+  set slower {
+    HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL
+    HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  }
+  set block [ord::get_db_block]
+  set resized 0
+  set ends {}
+  foreach port [get_ports $ports] {
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {![get_property $end is_port]} { lappend ends $end }
+    }
+  }
+  foreach end $ends {
+    for {set step 0} {$step < 6} {incr step} {
+      set hold [get_property [find_timing_paths -to $end -path_delay min] slack]
+      if {$hold >= $margin} break
+      set choice ""
+      foreach cell [get_fanin -to $end -only_cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} continue
+        set name [[$inst getMaster] getName]
+        if {[dict exists $slower $name]} { set choice $inst; break }
+      }
+      if {$choice eq ""} break
+      set old [[$choice getMaster] getName]
+      $choice swapMaster [[ord::get_db] findMaster [dict get $slower $old]]
+      if {[get_property [find_timing_paths -to $end -path_delay max] slack] < $floor} {
+        $choice swapMaster [[ord::get_db] findMaster $old]
+        break
+      }
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Sign-off extracts its own wires and found a hold buffer 1% over the library's
 # 320 ps in r07, so data nets are held to a tighter transition here.
 set_max_transition $eco_max_slew [current_design]
@@ -58,13 +101,16 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  # Hold wins over setup here: the input port registers meet both within a
-  # few picoseconds at 1.7 GHz, and the 1.5 GHz grade has 78 ps more for setup.
   if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin
     puts "eco: [port_hold_cells_to_slvt] hold buffers on input port paths take the SLVT cell"
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin
   }
+  # The parameter paths cannot meet both goals at 1.7 GHz (Clocking, Closing
+  # at 1.7 GHz), so hold is met there at up to 20 ps of setup, which leaves
+  # the 1.5 GHz grade 58 ps, and a last repair takes what remains.
+  puts "eco: [upsize_port_hold_cells {in_valid in_data[*] par_valid par_data[*]} $hold_margin -20] hold buffers on input port paths made slower"
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # Sign-off's extraction read hold at FF up to 2.2 ps below this one on the
   # out_ready paths (r27), so everything but the other stream inputs' paths,
@@ -73,7 +119,7 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   set eco_hold_margin [expr {$hold_margin + 3}]
   set kept_nets [port_path_nets {in_valid in_data[*] par_valid par_data[*]}]
   set_dont_touch $kept_nets
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $eco_hold_margin
   unset_dont_touch $kept_nets
 
   # only new and resized cells move
