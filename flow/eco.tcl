@@ -86,6 +86,12 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
 
+  # The repairs must not hang logic or hold buffers straight on a stream
+  # input's net, as a first try did on out_ready, since sign-off wants a
+  # buffer between every port and its logic.
+  set port_nets [get_nets -of_objects [get_ports $port_streams -filter "direction == input"]]
+  set_dont_touch $port_nets
+
   # cells as routed
   set block [ord::get_db_block]
   set before {}
@@ -108,8 +114,9 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   }
   # The parameter paths cannot meet both goals at 1.7 GHz (Clocking, Closing
   # at 1.7 GHz), so hold is met there at up to 20 ps of setup, which leaves
-  # the 1.5 GHz grade 58 ps, and a last repair takes what remains.
-  puts "eco: [upsize_port_hold_cells {in_valid in_data[*] par_valid par_data[*]} $hold_margin -20] hold buffers on input port paths made slower"
+  # the 1.5 GHz grade 58 ps, and a last repair takes what remains. Sign-off
+  # read their hold 4.3 ps below this extraction (r27), hence the 5 ps more.
+  puts "eco: [upsize_port_hold_cells {in_valid in_data[*] par_valid par_data[*]} [expr {$hold_margin + 5}] -20] hold buffers on input port paths made slower"
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # Sign-off's extraction read hold at FF up to 2.2 ps below this one on the
@@ -121,6 +128,7 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   set_dont_touch $kept_nets
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_dont_touch $kept_nets
+  unset_dont_touch $port_nets
 
   # only new and resized cells move
   set locked {}
