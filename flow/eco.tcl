@@ -90,6 +90,7 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   # input's net, as a first try did on out_ready, since sign-off wants a
   # buffer between every port and its logic.
   set port_nets [get_nets -of_objects [get_ports $port_streams -filter "direction == input"]]
+  set port_buffer_master BUFx6f_ASAP7_75t_SL
   set_dont_touch $port_nets
 
   # cells as routed
@@ -129,6 +130,18 @@ if {$setup >= $eco_setup_margin && $hold >= $hold_margin && $slew_violations == 
   repair_timing -hold -hold_margin $eco_hold_margin
   unset_dont_touch $kept_nets
   unset_dont_touch $port_nets
+
+  # an input that an earlier stage's repair left driving logic gets its
+  # buffer back
+  foreach net $port_nets {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    set cell [get_property [get_property [lindex $loads 0] instance] liberty_cell]
+    if {[llength $loads] > 1 || ![get_property $cell is_buffer]} {
+      insert_buffer -net $net -buffer_cell $port_buffer_master
+      puts "eco: [get_full_name $net] gets a buffer before its [llength $loads] loads"
+    }
+  }
 
   # only new and resized cells move
   set locked {}
