@@ -36,6 +36,25 @@ line builds the same function through the normal flow, from synthesis on, so
 every view of the next release comes from a new layout, with the pins in the
 frozen order.
 
+Release 1.4
+===========
+
+Release 1.4 is one layout for both speed grades, built at 1.7 GHz and signed
+off at 1.5 and 1.7 GHz. Its abstract has the outline and every pin of release
+1.0.1 byte for byte (``make check-lef-pins``), and its function and port
+behaviour are those of release 1.3 cycle for cycle. The clock gating behind
+the stream inputs is new: no stream input reaches a clock-gate enable, and
+the input port registers sit behind gates of their own (see Clocking, Stream
+inputs). One port changes in how it is built, not in what it does.
+``par_ready`` was a register and is now decoded by two levels of logic from
+five registers placed beside its pin, so that ``par_valid`` reaches only its
+own port register. It still never depends on the same cycle's ``par_valid``,
+and its output budget (367 ps) is unchanged.
+
+The netlist, parasitics, models, constraints and GDS are new, and the views
+of all three modes (``func``, ``func_fast`` and ``shift``) are written again.
+The chip must take all of them together.
+
 Release 1.3
 ===========
 
