@@ -14,7 +14,9 @@ bars, and the README names its commit. Release 1.1, the rounding ECO on the
 frozen layout of 1.0.1, carries the build inputs that r18 signed off. Release
 1.2 builds the 1.1 function anew with lower power, from the build inputs that
 r23 signed off and r24 judged with the release bars. Release 1.3 is one layout
-closed at 1.7 GHz and signed off at 1.5 and 1.7 GHz (r25 and r26).
+closed at 1.7 GHz and signed off at 1.5 and 1.7 GHz (r25 and r26). Release 1.4 keeps the
+stream inputs off the clock gates and signs one layout off at both grades (r27
+and r28).
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +318,36 @@ closed at 1.7 GHz and signed off at 1.5 and 1.7 GHz (r25 and r26).
      - -
      - -
      - r25_fast_grade.rst
+   * - r26
+     - 3db857b
+     - release 1.3's layout, whole sign-off at 1.5 GHz (PASS), grade-dependent checks at 1.7 GHz (OPEN)
+     - +57.0, -21.4 at 1.7 GHz
+     - 0, -0.96 ns at 1.7 GHz
+     - +10.7
+     - 0
+     - 0
+     - 94,413
+     - 17,797
+     - r26_release_signoff.rst
+   * - r27
+     - 7005da0 to 40044b7 with trials
+     - RTL change and twelve whole-flow trials at 1.7 GHz, ECO steps, slack and electrical checks at 1.7 GHz
+     - -67.8 (t1) to +3.3 (t5c) in the flow; -0.96 and -15.3 at 1.7 GHz in sign-off
+     - -1.82 ns (t1) to 0 (t5c)
+     - +8.0 to +13.2 in sign-off
+     - -
+     - 0 router
+     - 95,176
+     - -
+     - r27_stream_inputs.rst
+   * - r28
+     - f0d5c63 (build inputs of 40044b7)
+     - release 1.4, make signoff with --record from a clean checkout: PASS at 1.5 GHz, OPEN at 1.7 GHz
+     - +62.7, -15.8 at 1.7 GHz
+     - 0, -0.64 ns at 1.7 GHz
+     - +15.0
+     - 0
+     - 0
+     - 95,160
+     - 18,047
+     - r28_release_signoff.rst
