@@ -46,6 +46,10 @@ registers, passed the twelve bench runs in the same side-by-side comparison
 with no difference. The directed tests are kept outside the repository. The
 synthesis, layout and sign-off of the change are in run r27.
 
+R33 comes from a mutant patch of the same change that survives the testbench
+(``tests/cases/mutant_beat_data_unheld``), not from a review. It records a
+register whose value no port, gate rule or line-buffer rule can observe.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -215,4 +219,9 @@ synthesis, layout and sign-off of the change are in run r27.
      - none
      - None needed.
      - ``test=stalls``, with such stalls in mid-row, at column 0 and in the last group row, and the directed test, which has the same stalls in CTUs of different filter classes and compares the region's read inputs in every shift that takes them
+   * - R33
+     - The held beat (``beat_held``) left out, so that ``beat_data`` is the input register ``in_data_q`` in every cycle. Between beats that register takes whatever ``in_data`` carries while ``in_ready`` is high, and only the window's two empty shifts after column 63 of the last group row read ``beat_data`` then. Their samples lie right of the CTU and are never available. In the twelve bench runs ``in_ready`` stayed low from the final beat of each CTU through both empty shifts, so the input register still held that beat at every empty shift (598 of them). The held beat drives no clock-gate enable. Nothing failed.
+     - none
+     - None needed. The register stays, and the patch is listed as a survivor in Verification (Project scripts).
+     - all twelve runs of ``check-bench-rules``, which pass with the patch, and a probe outside the repository that compared ``in_data_q`` with ``beat_held`` and followed ``in_ready`` at every empty shift of those runs
 

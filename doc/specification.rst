@@ -256,6 +256,20 @@ accepted but not yet transferred, including those of the new beat, number at
 most 12. That count bounds the queue and the latency. The queue drains in the first
 two group rows of the next CTU, which complete no window.
 
+Input and read registers
+========================
+
+The input register takes ``in_data`` in every cycle in which ``in_ready`` is
+high, whether a beat is offered or not. The window's read registers, which
+take the stored rows that the next beat reads, load in exactly those cycles
+and hold in every other.
+
+While no beat is marked valid in the input register, which may then hold data
+that was never taken, the held beat (``beat_held``) gives the window the last
+beat taken. Only the window's two empty shifts after column 63 of the last
+group row read it, and the samples that they take lie right of the CTU and are
+never available, so no output depends on it.
+
 Resets
 ======
 

@@ -47,9 +47,10 @@ the three streams and the ring, and in each run it checks that:
   shown, stalls or not, and a beat is taken only while at most 12 windows are
   accepted and not yet transferred
 - where its probes are bound, no filter or neighbour set that the CTU
-  disables has its clock gate open, and every access of a line-buffer SRAM is
-  one that the specification gives to the CTU in progress (see Gate and
-  line-buffer rules)
+  disables has its clock gate open, the window's read registers load in
+  exactly the cycles in which ``in_ready`` is high, and every access of a
+  line-buffer SRAM is one that the specification gives to the CTU in progress
+  (see Gate and line-buffer rules)
 - the run ends before the testbench's watchdog
 
 The column_59 and stalls runs put flat blocks with small steps across CTU
@@ -229,12 +230,13 @@ run 4,306 failures, and the model test with the old rounding 6 failures
 Gate and line-buffer rules
 --------------------------
 
-Two rules concern what no port shows, the clock gates of the lanes and the
-accesses of the line-buffer SRAMs. The probes in ``tb/ilf_tb_probes.sv`` are
-bound into the RTL of ``ilf`` and sample both at each rising ``clk`` edge. The
-expectation comes from the parameter words that the testbench sends and from
-the registers as the model holds them when the picture starts, never from the
-RTL's own decode.
+Two rules concern what no port shows, the clock gates of the lanes and of the
+window's read registers, and the accesses of the line-buffer SRAMs. The probes
+in ``tb/ilf_tb_probes.sv`` and the read gate rule in ``tb/ilf_tb_read_gate.sv``
+are bound into the RTL of ``ilf`` and sample them at each rising ``clk`` edge.
+The expectation comes from the parameter words that the testbench sends, from
+the registers as the model holds them when the picture starts and from
+``in_ready`` at the port, never from the RTL's own decode.
 
 The gate rule is that of Clocking (Clock gating). For each CTU and component,
 the bilateral filter is disabled when its enable is clear or its strength is 0,
@@ -248,6 +250,15 @@ accepted, when the lanes hold its context, until the next CTU's beat (1, 0) is
 accepted or a core reset takes effect. The lanes hold no CTU from a core reset
 until the context of the next CTU (Specification, Resets), so all eight gates
 of every lane must stay closed then. A gate that is unknown counts as open.
+
+The window's read gate (``u_window.u_read_gate``) follows the Specification
+(Input and read registers). Its enable, sampled at each rising edge, must equal
+``in_ready`` as the testbench saw it in the cycle that the edge ends, so the
+gate must be open in every cycle with ``in_ready`` high and closed in every
+other. The rule holds in every cycle from the end of the power-on reset, core
+resets included, and an unknown enable fails it. It is judged at the rising
+edge itself and reported through the testbench's failure count, so a failure
+ends the run in ``BENCH FAIL`` as the other rules do.
 
 The line-buffer rule is that of the Specification (Memories). Each access at
 the pins of each of the ten SRAMs must be the next one that the rule gives its
@@ -263,7 +274,9 @@ enabled at strength 0, 257 with SAO disabled by its enable and 319 with an SAO
 set of type 0 or 3, and 352 with CC-SAO disabled. The pictures that
 core_reset and both_resets send after a reset, with every register at 0, give
 most of the contexts at strength 0 and of type 0. The line buffer saw 4,040
-reads and 13,416 writes, which matched.
+reads and 13,416 writes, which matched. On the RTL of release 1.4 the read
+gate was checked in 1,489,784 cycles of the twelve runs, 927,823 of them with
+``in_ready`` low.
 
 .. list-table::
    :header-rows: 1
@@ -286,14 +299,18 @@ reads and 13,416 writes, which matched.
      - checked in all twelve runs
 
 Sign-off's design check counts every place where its testbench reaches inside
-the design, and its netlists and mutated copies are flat, so the probes stay
-in a file of their own that only ``check-bench-rules`` compiles. Without them
-a run prints ``gate and line-buffer rules not checked: no probes in this
-build`` and its other checks act as before. ``check-bench-rules`` passes
-``+bench_rules``, with which a build without the probes fails. It fails a run
-that does not end in ``BENCH PASS`` with the summary lines of both rules, and
-the whole when no run sends one of the five kinds of disabled filter above or
-reads the line buffer. A failure prints one of these messages:
+the design, and its netlists and mutated copies are flat, so the probes and
+the read gate rule stay in files of their own that only ``check-bench-rules``
+compiles. Without them a run prints ``gate and line-buffer rules not checked:
+no probes in this build`` and its other checks act as before.
+``check-bench-rules`` passes ``+bench_rules``, with which a build without the
+probes fails. It fails a run that does not end in ``BENCH PASS`` with the
+summary lines of both rules. The read gate rule prints its line (``gate rule:
+window read gate checked in N cycles, M of them with in_ready low``) when the
+simulation finishes, after ``BENCH PASS``, and a run without that line fails
+as well. The whole fails when no run sends one of the five kinds of disabled
+filter above, reads the line buffer or holds ``in_ready`` low. A failure
+prints one of these messages:
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +326,12 @@ reads the line buffer. A failure prints one of these messages:
    * - gate
      - ``gate rule: lane L (component M) G gate open after a core reset, before
        the next CTU``, or ``after the power-on reset, before any CTU``
+   * - gate
+     - ``gate rule: window read gate open with in_ready low, after beat (r, c)
+       of picture P CTU (R, C)``, with ``closed`` and ``high`` alike, and
+       ``unknown`` for an unknown enable. The place reads ``before any beat``
+       or ``after a core reset, before the next beat`` where no beat has been
+       taken since
    * - line buffer
      - ``line-buffer rule: luma SRAM K read of word W, where no CTU has an
        access due``, with ``chroma`` and ``write`` alike, and ``and no word
@@ -402,7 +425,7 @@ fails.
    * - gate and line-buffer rules
      - ``scripts/check_bench_rules.py``
      - ``check-bench-rules``
-     - the fifteen ``mutant_*`` patches in ``BENCH_RULE_CASES``
+     - the seventeen ``mutant_*`` patches in ``BENCH_RULE_CASES``
      - on the RTL
 
 Each failing case has a make target of its own (``check-floorplan-case``,
@@ -410,11 +433,12 @@ Each failing case has a make target of its own (``check-floorplan-case``,
 when the script fails on the case with the expected message. A case of the
 bench rules is a patch that puts one mutant into a copy of the RTL. Three of
 them are the faults that the gate and line-buffer rules were written for, and
-twelve are faults in the control that keeps the stream inputs off the
-clock-gate enables (see Clocking, Stream inputs). ``check-bench-rules-case``
-runs each patched copy in core_reset, or in the run that
-``BENCH_RULE_RUN.<case>`` names where core_reset cannot fail it, and each copy
-must fail with its own message. The unpatched RTL must pass every run used.
+fourteen are faults in the control that keeps the stream inputs off the
+clock-gate enables (see Clocking, Stream inputs). Two of these fourteen change
+only when the window's read registers load, and the read gate rule fails them.
+``check-bench-rules-case`` runs each patched copy in core_reset, or in the run
+that ``BENCH_RULE_RUN.<case>`` names where core_reset cannot fail it, and each
+copy must fail with its own message. The unpatched RTL must pass every run used.
 
 ======================================= ============= ==================================================
 case                                    run           failure
@@ -436,31 +460,35 @@ case                                    run           failure
                                                       access is due, or an output beat not expected
 ``mutant_param_ready_unheld``           core_reset    ``no word without a picture start after the
                                                       reset``
+``mutant_read_gate_open``               core_reset    ``gate rule: window read gate open with in_ready
+                                                      low``, from the end of the power-on reset
+``mutant_read_gate_late``               core_reset    ``gate rule: window read gate closed with
+                                                      in_ready high``, before the first beat
 ======================================= ============= ==================================================
 
-Three more patches in ``tests/cases/`` pass all twelve runs of the testbench
-and are left out of ``BENCH_RULE_CASES``, because they change only values
-that the design never uses. ``mutant_ctx_load_next`` passes them too, since
-it needs a stall that none of them makes, and the stall run with seed 3 kills
-it in ``check-bench-rules-case``.
+One more patch in ``tests/cases/`` passes all twelve runs of the testbench,
+with the gate and line-buffer rules, and is left out of ``BENCH_RULE_CASES``
+because it changes only values that the design never uses. No port, gate rule
+or line-buffer rule can observe it (Design review, R33), so it stays a
+survivor. ``mutant_ctx_load_next`` passes the twelve runs too, since it needs
+a stall that none of them makes, and the stall run with seed 3 kills it in
+``check-bench-rules-case``.
 
 =========================== =================================== =====================================================
 case                        change                              why every run passes
 =========================== =================================== =====================================================
 ``mutant_beat_data_unheld`` ``beat_data`` is ``in_data_q`` in   The held beat is read only by the two empty shifts
                             every cycle                         after column 63. Their samples lie right of the CTU
-                                                                and are never available.
-``mutant_read_gate_open``   the window's read registers load    The registers are read only in the cycle of a beat,
-                            in every cycle                      and the edge that accepted it loaded them in both
-                                                                designs.
-``mutant_read_gate_late``   the window's read registers load    From the previous beat on, the rows of the next
-                            on ``beat_valid``                   position are those that the beat will read. Beats
-                                                                alone write the row store, and the rows above are
-                                                                in place before beat (1, 62) is taken.
+                                                                and are never available, and in every run the input
+                                                                register still holds the final beat at those shifts.
 =========================== =================================== =====================================================
 
-The first two were also run with the unused values made unknown, and then
-inverted, and all twelve runs still passed.
+It was also run with the unused values made unknown, and then inverted, and
+all twelve runs still passed. The read gate patches ``mutant_read_gate_open``
+(the read registers load in every cycle) and ``mutant_read_gate_late`` (they
+load on ``beat_valid``) passed every run as well until the read gate rule,
+because the registers are read only in the cycle of a beat and hold the rows
+that the beat reads in both designs. The rule now fails both in core_reset.
 
 The SLVT and gated shares are taken on the synthesized netlist and, once it
 exists, on the final netlist. The power ratios need three sign-off power runs

@@ -32,7 +32,8 @@ BENCH_RULES := python3 scripts/check_bench_rules.py --simulator "$(call simulate
 BENCH_RULE_CASES := mutant_bif_strength mutant_reader_running mutant_context_gate \
   mutant_entry_write_held mutant_head_gate_shown mutant_head_hold_unready mutant_beat_data_swapped \
   mutant_param_load_valid mutant_row_unqualified mutant_reserved_unqualified mutant_ctu_end_ignored \
-  mutant_ctx_load_column mutant_ctx_load_next mutant_param_kept_untaken mutant_param_ready_unheld
+  mutant_ctx_load_column mutant_ctx_load_next mutant_param_kept_untaken mutant_param_ready_unheld \
+  mutant_read_gate_open mutant_read_gate_late
 BENCH_RULE_RUN := test=core_reset,seed=3
 
 # cases that core_reset misses, with the run that fails them
@@ -91,6 +92,8 @@ check-bench-rules-case:
 	grep -Eq "^  BENCH FAIL .*: (output beat [0-9a-f]{15} taken with none expected|line-buffer rule: luma SRAM [0-4] read of word [0-9]+, where no CTU has an access due)" \
 	  $(CHECKS)/mutant_param_kept_untaken.txt
 	grep -q "^  BENCH FAIL .*: no word without a picture start after the reset" $(CHECKS)/mutant_param_ready_unheld.txt
+	grep -q "^  BENCH FAIL .*: gate rule: window read gate open with in_ready low" $(CHECKS)/mutant_read_gate_open.txt
+	grep -q "^  BENCH FAIL .*: gate rule: window read gate closed with in_ready high" $(CHECKS)/mutant_read_gate_late.txt
 
 # cell mix and clock gating of the netlists
 check-slvt: $(BUILD)/1_synth.v

@@ -11,10 +11,11 @@ import subprocess
 import sys
 
 MODELS = ("sim/ICGx1_ASAP7_75t_R.v", "sim/fakeram_256x128.v", "sim/fakeram7_256x32.v")
-PROBES = "tb/ilf_tb_probes.sv"
+PROBES = ("tb/ilf_tb_probes.sv", "tb/ilf_tb_read_gate.sv")
 GATES = re.compile(r"^gate rule: (\d+) intervals checked in 6 lanes, (\d+) of them after a reset$", re.M)
 CONTEXTS = re.compile(r"^gate rule contexts by component: bilateral off (\d+), at strength 0 (\d+), "
                       r"SAO off (\d+), of type off (\d+), CC-SAO off (\d+)$", re.M)
+READ_GATE = re.compile(r"^gate rule: window read gate checked in (\d+) cycles, (\d+) of them with in_ready low$", re.M)
 ACCESSES = re.compile(r"^line-buffer rule: (\d+) reads and (\d+) writes matched, (\d+) CTUs counted$", re.M)
 CONTEXT_NAMES = ("bilateral off", "bilateral at strength 0", "SAO off", "SAO of type off", "CC-SAO off")
 
@@ -43,7 +44,7 @@ def file_list(design_path, rtl, path):
         rtl_files.append(os.path.join(rtl, os.path.relpath(name, "rtl")) if rtl and name.startswith("rtl/")
                          else os.path.join(root, name))
     sources = [os.path.join(root, name) for name in MODELS] + rtl_files
-    sources += [os.path.join(root, name) for name in bench.get("files") or []] + [os.path.join(root, PROBES)]
+    sources += [os.path.join(root, name) for name in (bench.get("files") or []) + list(PROBES)]
     missing = [name for name in sources if not os.path.isfile(name)]
     if missing:
         fail(f"missing {' '.join(missing)}")
@@ -79,6 +80,7 @@ def main():
     failed = False
     contexts = [0] * len(CONTEXT_NAMES)
     reads = 0
+    ready_low = 0
     for plusargs in runs:
         name = ",".join(word.lstrip("+") for word in plusargs)
         log_path = os.path.join(arguments.work, f"{name}.log")
@@ -94,11 +96,17 @@ def main():
             output = log.read()
         lines = output.strip().splitlines()
         gates, counts, accesses = GATES.search(output), CONTEXTS.search(output), ACCESSES.search(output)
-        if lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output and gates and counts and accesses:
-            print(f"PASS bench_rules {name}: {gates.group(1)} gate intervals, "
+        read_gate = READ_GATE.search(output)
+
+        # the read gate rule prints its count at $finish, after the verdict
+        verdict = lines[:-1] if read_gate and lines and lines[-1] == read_gate.group(0) else lines
+        if verdict and verdict[-1] == "BENCH PASS" and "BENCH FAIL" not in output and gates and counts and accesses \
+                and read_gate:
+            print(f"PASS bench_rules {name}: {gates.group(1)} gate intervals, {read_gate.group(1)} read gate cycles, "
                   f"{accesses.group(1)} reads and {accesses.group(2)} writes in {accesses.group(3)} CTUs")
             contexts = [total + int(value) for total, value in zip(contexts, counts.groups())]
             reads += int(accesses.group(1))
+            ready_low += int(read_gate.group(2))
             continue
         failed = True
         print(f"FAIL bench_rules {name}: see {log_path}")
@@ -113,6 +121,9 @@ def main():
                 failed = True
         if reads == 0:
             print("FAIL bench_rules: no run read the line buffer")
+            failed = True
+        if ready_low == 0:
+            print("FAIL bench_rules: no run held in_ready low")
             failed = True
     if failed:
         sys.exit(1)
