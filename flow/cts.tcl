@@ -17,6 +17,19 @@ choose_cells
 # the platform rates clock wires at 51 ohm/um, far above the M5 that they use
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Synthesis gives every clock gate the RVT cell of the lowest drive. The gates
+# take the SLVT cell one size up, which cuts about 35 ps from each of the two
+# gate levels at SS (see the clocking notes).
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock tree: $gates clock gates take $clock_gate_cell"
+
 # The tree builder puts SRAMs on a macro tree of their own that arrives far
 # from the registers, so the clock pins of SRAMs on the free clock leave the
 # net here and join a leaf of the register tree once it is built. An SRAM

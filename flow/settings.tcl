@@ -103,11 +103,12 @@ set port_register_group 6
 set port_register_flavor SL
 
 # clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 25
+set clock_max_skew 40
 # clock of the stream ports' registers against the tree, ps
 set port_register_latency -5
 set clock_max_slew 40
