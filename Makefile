@@ -107,7 +107,7 @@ test-layout-signoff:
 	signoff run $(SIGNOFF_FAST_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout
 
 test-layout-checks:
-	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case
+	$(MAKE) check-floorplan check-floorplan-case scan-sim scan-sim-case picture-case clock-tree-picture-case
 	$(MAKE) check-bench-rules check-reset-x check-slvt check-gated check-port-gates check-cases
 
 # layout picture for the README, coloured by unit
@@ -125,6 +125,21 @@ picture-case:
 	  $(BUILD)/checks/picture_unassigned.png $(LAYOUT_LEFS) > /dev/null
 	grep -q "^FAIL picture_unknown: 4 of 8 placed cells" $(BUILD)/checks/picture_unassigned.txt
 	grep -q "^FAIL picture_count: 7 cells in the table, 8 placed in the DEF" $(BUILD)/checks/picture_unassigned.txt
+
+# clock tree picture for the README
+.PHONY: clock-tree-picture clock-tree-picture-case
+
+clock-tree-picture: $(BUILD)/6_final.def
+	LAYOUT_WIDTH=450 $(PYTHON_EXE) scripts/clock_tree_picture.py $< doc/clock_tree.png $(LAYOUT_LEFS)
+
+# the clock tree picture stops, and writes no image, on a block with an unrouted clock tree
+clock-tree-picture-case:
+	mkdir -p $(BUILD)/checks
+	rm -f $(BUILD)/checks/clock_tree_unrouted.png $(BUILD)/checks/clock_tree_unrouted.txt
+	! $(PYTHON_EXE) scripts/clock_tree_picture.py tests/cases/clock_tree_unrouted/unrouted.def \
+	  $(BUILD)/checks/clock_tree_unrouted.png $(LAYOUT_LEFS) > $(BUILD)/checks/clock_tree_unrouted.txt 2>&1
+	grep -q "no routed wire on the 3 nets of the clk tree" $(BUILD)/checks/clock_tree_unrouted.txt
+	test ! -e $(BUILD)/checks/clock_tree_unrouted.png
 
 # the whole sign-off from a clean checkout, then the project's own checks and
 # the power runs on the result
