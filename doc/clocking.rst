@@ -158,10 +158,12 @@ delay of 0, hold at the port register is met at FF when::
 where the clock terms are the late arrival at the port register and the early
 arrival at the reference register. A referenced input delay gets no
 reconvergence credit, so with both registers at the mean their early and late
-arrivals lie about 33 ps apart at FF (the 5% derates on 195 ps of latency,
-and the spread of the input slews). With the 8 ps hold uncertainty and about
-2 ps of hold time, a register at the mean needs about 43 ps of minimum delay,
-and the input buffer and a short wire give 11 to 20 ps. An input register
+arrivals lie apart by the derates on the whole latency and the spread of the
+input slews: 25.4 ps at FF on 175 ps of latency in release 1.5, against
+32.3 ps on 226 ps in release 1.4. With the 8 ps hold uncertainty and about
+2 ps of hold time, a register at the mean needs about 36 ps of minimum delay
+(43 ps in release 1.4), and the input buffer and a short wire give 11 to 20
+ps. An input register
 needs no padding only when it is clocked 25 to 30 ps ahead of the mean at FF.
 The tree builds an offset at FF of only 0.4 to 0.75 times the one at SS
 (r15), so such a register would lie 35 to 70 ps ahead at SS, past sign-off's
@@ -254,6 +256,30 @@ about five times the hold that it saves at FF, and is now 5 ps.
 
 Copies of the gates, skew on purpose and a Vt for every gate (release 1.3's
 trials in r25) are not taken.
+
+Release 1.5 closes the parameter paths with the shorter tree (Clock tree). The
+window that the clock leaves them follows from the early and late arrivals of
+a parameter register and of the reference register, which sit within 5 ps of
+the mean at every corner.
+
+================================================ =========== ===========
+figure, parameter port registers                 release 1.4 release 1.5
+================================================ =========== ===========
+mean arrival of ``clk`` at SS and FF             381.3,      264.8,
+                                                 226.0 ps    175.4 ps
+late less early arrival at SS (setup window      57.3 ps     40.8 ps
+lost)
+late less early arrival at FF                    32.3 ps     25.4 ps
+minimum delay for the +10 ps hold goal at FF     52 ps       45 ps
+setup slack at SS, 1.7 GHz, by sign-off          -15.8 ps    +12.1 ps
+hold slack at FF, by sign-off                    +15.0 ps    +15.3 ps
+================================================ =========== ===========
+
+The shorter latency gives back 16.5 ps of the setup window at SS directly,
+and the 7 ps of minimum delay that hold no longer needs at FF cost about
+twice as much at SS. Together that is about 30 ps, which takes the fast
+grade's worst path from -15.8 to +12.1 ps (r29). The port register offset,
+the SLVT port flops and hold buffers and the ECO's port steps are unchanged.
 
 Lane pipeline
 =============
@@ -399,7 +425,8 @@ Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``ilf_clock_gate``
 wrapper, with ``SE`` on ``scan_en``, and all gated clocks run in shift.
 Synthesis infers more gates of the same cell on register enables of four bits
 or more. These come with ``SE`` tied low, and the scan swap after the
-floorplan connects them to ``scan_en``.
+floorplan connects them to ``scan_en``. The clock tree stage gives every gate
+the SLVT ``ICGx2`` (Clock tree).
 
 ======================================= ============= ==================================
 gate                                    count         enable
@@ -506,41 +533,115 @@ resets reach no register.
 Clock tree
 ==========
 
-The tree is built from LVT buffers, a ``BUFx16f_ASAP7_75t_L`` at the root
-and ``BUFx12`` and ``BUFx12f`` below it, with a skew bound of 25 ps and
-clusters of at most 30 sinks within 50 um. Each SRAM clock pin is driven from
-its own clock gate through a ``BUFx6f_ASAP7_75t_L`` placed beside the macro on
-its pin side. The buffer is put in before the tree is built and kept as it
-is, so the tree builder balances the gate, the buffer and the macro pin like
-any gated branch. Without the buffer the tree builder leaves a net with one
-macro pin unbuffered, and the gate alone drove the 25 fF pin with an edge of
-over 200 ps. An SRAM on the free clock would still be taken off the clock net
-before the tree is built and hung on a leaf buffer of its own after it,
-because a separate tree for the macros would arrive far from the registers
-that launch and capture the SRAM paths. Clock wires are estimated on M5,
+``clk`` enters at the west edge, 218 um from the south side of the core, where
+the frozen pin order puts it. The tree is balanced, so every register is
+clocked at about the arrival of the slowest branch, and the latency budget is
+that of the slowest branch. The sink groups lie where placement puts them.
+
+======================================= ========= ===== ===================================== ============
+group                                   registers gates place (core coordinates, um)           from the pin
+======================================= ========= ===== ===================================== ============
+window stores, columns and rows         26,644    429   west half, x 2 to 126, centre (41,    30 to 250 um
+                                                        169), 24 group gates of 640 or 960
+                                                        registers over 95 to 151 um
+lanes                                   1,405     36    middle band, x 73 to 142              110 to 220 um
+output stage                            750       12    centre (95, 96), toward the ``out_``  about 215 um
+                                                        pins
+configuration patch                     773       55    x 105 to 132, y 88 to 141             about 220 um
+line-buffer control and SRAM gates      554       32    both banks, SRAM pins at the macros   up to 277 um
+sequencer, input and resets             448       6     west strip beside the pins            10 to 70 um
+======================================= ========= ===== ===================================== ============
+
+The window groups are the deepest branches: a group gate, two levels of
+buffers to its eight or twelve entry gates, the entry gate, a buffer and one
+or two levels of leaves, about 135 to 165 ps at SS below the group gate. The
+farthest gate is the south-east SRAM's, 277 um from the pin, and a
+``BUFx12f`` or ``BUFx16f`` stage on M6 and M7 carries the clock 60 to 90 um
+to two to four loads in 25 to 35 ps at SS. The budget below gives each level
+its late delay at SS with the 5% derate, as the routed design of run r29
+gives it on the deepest path.
+
+===================================== ================= ============ ============
+level                                 cell (SLVT)       delay, ps    arrival, ps
+===================================== ================= ============ ============
+pin and wire to the root                                7            7
+root, beside the pin                  ``BUFx24``        23           30
+trunk over the core, three levels     ``BUFx12f``,      3 x 27       111
+                                      ``BUFx16f``
+driver of a gate cluster              ``BUFx12f``       25           136
+group gate                            ``ICGx2``         15           151
+buffers to the entry gates, two       ``BUFx12f``       2 x 17       185
+entry gate                            ``ICGx2``         16           201
+buffer below the gate                 ``BUFx24``        24           225
+leaves, one or two levels             ``BUFx12f``       22 to 43     247 to 268
+===================================== ================= ============ ============
+
+With the skew bound of 40 ps the registers lie within about 25 ps of each
+other, so the budget gives a mean arrival of about 260 ps at SS. The routed
+design has 264.8 ps (``make clock-tree``, r29), against 381.3 ps in release
+1.4. The three levels of trunk are what a tree from the sinks' centre needs to
+reach the corners of a 159 x 322 um core. The window's group gates lie within
+50 um of the pin, though, and their branches reach them only after the
+trunk's five levels, four of them padding. A trunk that gave these gates two
+levels would take their branches to about 215 ps and leave the lanes and the
+far SRAM gates as the slowest branches, at about 240 ps, for a mean of about
+235 ps. The tree builder did not build such a trunk in two trials (r29): it
+buffers a trunk placed ahead of it again and balances below it, which gave
+316 ps, and on a list of tap and gate nets it builds each net's tree alone,
+without balancing the gated branches against each other. The mean of 235 ps
+is therefore not reached.
+
+The tree is built from the SLVT ``BUFx12f`` and ``BUFx16f`` with a
+``BUFx24`` at the root, clusters of at most 30 sinks within 50 um, and a skew
+bound of 40 ps. Synthesis gives every clock gate the RVT ``ICGx1``, and the
+clock tree stage swaps all 664 for the SLVT ``ICGx2`` before the tree is
+built. Against release 1.4's LVT tree with RVT gates and a bound of 25 ps, the
+SLVT buffers took 33 ps off the mean arrival at the tree stage, the SLVT gates
+37 ps and the larger gate 20 ps, and the wider bound 32 ps, because the tree
+then pads fewer branches (r29). Bounds of 33 and 50 ps gave the same tree as
+40 ps.
+
+Each SRAM clock pin is driven from its own clock gate through a
+``BUFx6f_ASAP7_75t_L`` placed beside the macro on its pin side. The buffer is
+put in before the tree is built and kept as it is, so the tree builder
+balances the gate, the buffer and the macro pin like any gated branch. Without
+the buffer the tree builder leaves a net with one macro pin unbuffered, and
+the gate alone drove the 25 fF pin with an edge of over 200 ps. The clock pins
+of the north bank lie at the top of the macros, at the die edge and between
+macros, where no row is left. Their buffers are legalized into the west strip
+or below the bank, 35 to 95 um away, so the last net to the pin is long. On
+the routed design these four pins have the slowest edges, up to 73 ps at SS,
+against 22 to 24 ps at the other twelve (r29 gives all sixteen at each grade).
+The tree builder's warning of 210 ps on these nets comes from its estimate at
+the tree stage, not from the routed wire. Clock wires are estimated on M5,
 because the kit's default clock wire resistance is far above that of the
 layers the clock uses.
 
-Sign-off holds every clock pin to 60 ps at TT. Until r07 the SRAM pins were
-hung on the nearest register leaf, and each run had a few flip-flops over that
-limit on a leaf with SRAM pins: 68.8 ps in r03, 67.2 ps in r05 and 63.7 ps in
-r07 (two pins of the ring reset synchronizer on a leaf with four line-buffer
-SRAMs, 113 fF in all on one ``BUFx12``). Tightening the tree's transition bound
-from 50 to 40 ps did not help, because the tree's repair does not reach leaf
-nets, and the SRAM buffers above replaced it as the fix. Setup and hold are
-then repaired with a margin of 10 ps each.
+Sign-off holds the registers' clock pins to 60 ps at TT, and the SRAM clock
+pins are held to their view's limit of 227 ps. Luma SRAMs 3 and 4 have 60.5
+and 68.4 ps at TT (design review R37). Until r07 the SRAM pins were hung on
+the nearest register leaf, and each run had a few flip-flops over the 60 ps
+on a leaf with SRAM pins (68.8 ps in r03). The SRAM buffers above replaced
+that. Setup and hold are then repaired with a margin of 10 ps each.
 
-=============================== ========= =========
-figure                          r03       r05
-=============================== ========= =========
-clock latency                   330 ps    338 ps
-skew                            85 ps     105 ps
-port skew                       27 ps     27 ps
-worst clock pin slew at TT      68.8 ps   67.2 ps
-=============================== ========= =========
+=============================== ============ ============
+figure                          release 1.4  release 1.5
+=============================== ============ ============
+mean arrival at SS, tree stage  396.1 ps     273.8 ps
+mean arrival at SS, routed      381.3 ps     264.8 ps
+mean arrival at FF, routed      226.0 ps     175.4 ps
+path depth                      9 to 12      8 to 12
+clock buffers                   2,779        2,467
+ungated trunk                   162 buffers, 84 buffers,
+                                5.55 mm      5.03 mm
+clock wire                      99.7 mm      98.4 mm
+=============================== ============ ============
 
-No whole sign-off run has yet checked the 40 ps bound, the parameter gate
-change or the ``scan_out`` budget in functional mode.
+``ring_clk`` reaches its 211 registers and 11 gates in the ring node through
+six or seven cells, at 185 to 190 ps at SS (244 to 253 ps in release 1.4).
+Its pin lies at the south-west corner and the ring node on the south edge, and
+its only paths to the core are the synchronized handshake and the reset
+synchronizers, so its latency is free.
 
 Power recovery
 ==============

@@ -50,6 +50,18 @@ R33 comes from a mutant patch of the same change that survives the testbench
 (``tests/cases/mutant_beat_data_unheld``), not from a review. It records a
 register whose value no port, gate rule or line-buffer rule can observe.
 
+The clock tree change of release 1.5 (commit 7d6b5eb), which gives every clock
+gate the SLVT ``ICGx2``, builds the tree from SLVT buffers and widens the skew
+bound to 40 ps, was reviewed against the specification, the floorplan and the
+clocking notes alone in five cases, R34 to R38. Each case was timed on the
+routed layout of the change with its own parasitics, under the functional
+constraints of both grades at SS and FF and under the shift constraints at SS
+and FF, and the port registers and SRAM clock pins also at TT. No timing check
+failed, and the gate swap changes no function. R37 is a fault of the clocking
+notes, which hold every clock pin to 60 ps at TT. Sign-off takes that limit at
+the registers' clock pins only, and two SRAM clock pins are slower. Sign-off
+was not run again for these cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -224,4 +236,28 @@ register whose value no port, gate rule or line-buffer rule can observe.
      - none
      - None needed. The register stays, and the patch is listed as a survivor in Verification (Project scripts).
      - all twelve runs of ``check-bench-rules``, which pass with the patch, and a probe outside the repository that compared ``in_data_q`` with ``beat_held`` and followed ``in_ready`` at every empty shift of those runs
-
+   * - R34
+     - A clock gate enabled from the last stage of ``u_core_reset`` or ``u_ring_reset``, at the first edge after the reset ends, now that every gate is an SLVT ``ICGx2`` clocked at a new time against the register that launches its enable. The ``ICGx2`` has the function and pins of the ``ICGx1`` (a latch before the AND, with ``ENA`` and ``SE`` checked against the rising ``CLK``), and all 664 gates of the routed netlist are ``ICGx2_ASAP7_75t_SL``. The last stage of ``u_core_reset`` reaches 90 gate enables, with +114.4 ps of setup at SS and 1.7 GHz and +69.8 ps of hold at FF. The last stage of ``u_ring_reset`` reaches one gate of the ring node, with +127.4 ps of hold at FF. The second stage of ``u_core_reset``, which the three handshake flip-flops take, and the two later stages of ``u_ring_reset_core`` reach no gate. Over all 664 enables the worst setup is +34.8 ps at SS and 1.7 GHz (+113.2 ps at 1.5 GHz), from ``u_sequencer.row_q[0]`` to ``u_window.u_chroma_read_outer_gate``. The worst hold is +30.1 ps at FF (+65.6 ps at SS), where ``sao_active`` of lane 2, below the lane's context gate, enables its SAO gate below the lane gate. Nothing failed.
+     - none
+     - None needed.
+     - sign-off's gating checks in func at SS and FF, and the query of the setup and hold slack at every ``ENA`` pin under ``ilf_func.sdc`` and ``ilf_func_fast.sdc`` at SS and FF, with the paths from the second and last stages of the three reset synchronizers
+   * - R35
+     - Scan shift at 10 ns with ``scan_en`` at 1. All 664 gates have ``SE`` on ``scan_en``, through 3 to 28 buffers and inverters of its tree with an even number of inversions, so every gated clock runs in shift. The worst shift hold is +15.4 ps at FF (+37.4 ps at SS), on the scan path from ``g_lane[1].u_lane.u_sao.hit_first`` to ``index_first[1]``. The chain ends have +27.3 ps at ``scan_in[2]``, +33.8 ps at ``scan_in[7]`` and +52.9 ps at ``scan_out[6]`` at FF. The shift simulation of the final netlist moved a pattern through all eight chains (30,571 stages) with no wrong bit. Nothing failed.
+     - none
+     - None needed.
+     - ``make scan-sim``, sign-off's hold in shift at FF, and the query of every gate's ``SE`` net back to ``scan_en`` with the hold under ``ilf_shift.sdc`` at SS and FF
+   * - R36
+     - The port registers of the three streams (63 behind ``in_``, 47 behind ``par_`` and 139 behind ``out_``) against the mean arrival of ``clk``. They lie at -8.2 to +5.8 ps of 264.8 ps at SS, -6.0 to +5.4 ps of 205.9 ps at TT and -4.6 to +5.0 ps of 175.4 ps at FF. The worst is ``u_input.in_data_q[16]``, 8.2 ps ahead at SS, against the bound of 29.4 ps at 1.7 GHz and the release goal of 24.4 ps. The seven registers behind ``scan_out[0:6]``, which sign-off also counts in func, lie within 4.2 ps of the mean at every corner. Nothing failed.
+     - none
+     - None needed.
+     - sign-off's port skew at SS, TT and FF, ``make port-timing`` (``build/ilf/checks/port_timing_*.tsv``, reproduced by a run of the same script), and the query of the ``scan_out`` registers
+   * - R37
+     - The 16 SRAM clock pins at SS and 1.7 GHz. The six offset tables, the chroma bank and the west luma SRAM have edges of at most 21.5 ps, and luma SRAMs 1 to 4 have 36.1, 40.2, 63.3 and 71.4 ps, against the view's limit of 227 ps. The high phase is 306.6 to 309.1 ps and the low phase 279.2 to 283.0 ps of the 588.24 ps period, and at least 261.0 and 236.2 ps with the early fall against the late rise. The view sets no pulse width and a minimum period of 157 ps. The worst path into a macro has +22.8 ps of setup at SS and +19.5 ps of hold at FF, and the worst out of one +23.5 ps of setup at SS. At TT, though, luma SRAMs 3 and 4 have 60.5 and 68.4 ps, above the 60 ps to which the clocking notes hold every clock pin. Sign-off takes that limit at the registers' clock pins alone, so no check fails, but the notes claim a margin that these two pins do not have.
+     - low
+     - The clocking notes say that the 60 ps at TT holds the registers' clock pins, and that the SRAM clock pins are held to their view's 227 ps.
+     - sign-off's electrical check at every corner, and the query of the slew, phases and macro paths at each SRAM clock pin under ``ilf_func_fast.sdc`` at SS, TT and FF
+   * - R38
+     - ``ring_clk``, with its 211 registers six (50) or seven (161) cells from the pin behind 28 buffers and 11 gates at one level. Their mean arrival is 188.2 ps at SS, 146.8 ps at TT and 125.4 ps at FF. The ring ports count from the ring register nearest that mean, so the shorter tree moves them only by the spread of early and late arrivals. The inputs keep +103.0 ps of hold at SS and +44.8 ps at FF, the outputs +138.3 ps at FF, and both over 5.2 ns of setup. The crossings and the resets are bounded with ``-ignore_clock_latency`` and do not see the tree. At SS and 1.7 GHz they keep +387.9 ps from ring to core, +439.4 ps from core to ring and +513.1 ps from the reset pins. Inside the ring node the worst hold is +20.1 ps at FF, on a scan path. Nothing failed.
+     - none
+     - None needed.
+     - ``make clock-tree`` (``build/ilf/checks/clock_tree_6_final.txt``), sign-off's setup, hold and crossing checks, and the query of the ring registers' arrivals, the ring ports and the max-delay paths at SS and FF

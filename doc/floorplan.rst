@@ -17,9 +17,10 @@ The floorplan is built by ``flow/floorplan.tcl``, ``flow/macros.tcl``,
 fixed coordinates. The figures below are those of run r05 (see ``runs/``)
 unless another run or a derivation is given.
 
-The fast grade of releases 1.3 and 1.4 keeps the outline, the SRAM places,
+The fast grade of releases 1.3 to 1.5 keeps the outline, the SRAM places,
 the pins and the power grid, because the chip takes one macro for both
-grades. Release 1.4 adds one placement rule: the five registers that
+grades. Release 1.5 changes only the clock tree, whose latency budget is
+derived from the sink groups' places in Clocking (Clock tree). Release 1.4 adds one placement rule: the five registers that
 ``par_ready`` is decoded from sit in a row beside its pin. Its
 levers lie in placement and the clock tree: the input port registers'
 offset, the Vt of the clock gates at the stream inputs, and copies of those

@@ -36,6 +36,21 @@ line builds the same function through the normal flow, from synthesis on, so
 every view of the next release comes from a new layout, with the pins in the
 frozen order.
 
+Release 1.5
+===========
+
+Release 1.5 is one layout for both speed grades, built at 1.7 GHz and signed
+off at 1.5 and 1.7 GHz, and the fast bin can take it. Its abstract has the
+outline and every pin of release 1.0.1 byte for byte (``make
+check-lef-pins``), and its RTL, function and port behaviour are those of
+release 1.4. Only the clock tree is new: SLVT buffers and clock gates bring
+the mean insertion delay of ``clk`` at SS from 381 to 265 ps, and at FF from
+226 to 175 ps (see Clocking, Clock tree). The port budgets count from the
+mean clock arrival, so a chip-level tree that balanced the macro against its
+clock pin must take the new latency from the views. The views of all three
+modes (``func``, ``func_fast`` and ``shift``), the netlist, parasitics and GDS
+are new, and the chip must take all of them together.
+
 Release 1.4
 ===========
 
