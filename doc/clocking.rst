@@ -322,7 +322,7 @@ exception                                 modes   reason
 ``set_case_analysis 1`` on ``scan_en``    shift   every flip-flop takes its scan input
 ``set_case_analysis 0`` on ``scan_in``    func    with ``scan_en`` low no register reads
                                                   ``scan_in``, and it is held low
-max delay of one period from ``rst_n``   all     each reset is asynchronous and enters a
+max delay of one period from ``rst_n``    all     each reset is asynchronous and enters a
 and ``ring_rst_n``, no hold check                 three-stage synchronizer
 max delay of one period from              all     each crossing path ends in a two-stage
 ``ring_clk`` to ``clk`` and back, no              synchronizer or carries data held by the

@@ -16,7 +16,8 @@ frozen layout of 1.0.1, carries the build inputs that r18 signed off. Release
 r23 signed off and r24 judged with the release bars. Release 1.3 is one layout
 closed at 1.7 GHz and signed off at 1.5 and 1.7 GHz (r25 and r26). Release 1.4 keeps the
 stream inputs off the clock gates and signs one layout off at both grades (r27
-and r28).
+and r28). Release 1.5 builds the clock tree for a short insertion delay and
+passes sign-off at both grades (r29 to r31).
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +352,36 @@ and r28).
      - 95,160
      - 18,047
      - r28_release_signoff.rst
+   * - r29
+     - 8fc5e02 with tree-stage trials, then 7d6b5eb
+     - twenty tree-stage trials on release 1.4's placement, then the whole flow with the SLVT tree, slack and electrical checks at 1.7 GHz, power runs at 1.5 GHz
+     - +11.2 in the flow; +12.1 at 1.7 GHz in sign-off
+     - 0
+     - +15.3 in sign-off
+     - 0
+     - 0 router
+     - 94,498
+     - 17,970
+     - r29_clock_tree.rst
+   * - r30
+     - 1bba013
+     - release 1.5, make signoff with --record from a clean checkout: PASS at 1.5 and at 1.7 GHz
+     - +90.5, +12.1 at 1.7 GHz
+     - 0, 0
+     - +15.3
+     - 0
+     - 0
+     - 94,498
+     - 17,970
+     - r30_release_signoff.rst
+   * - r31
+     - 1bba013
+     - release 1.5, release bars on r30's build: PASS at 1.5 and at 1.7 GHz, 28 checks each
+     - +90.5, +12.1 at 1.7 GHz
+     - 0, 0
+     - +15.3
+     - 0
+     - 0
+     - 94,498
+     - 17,970
+     - r31_release_bars.rst

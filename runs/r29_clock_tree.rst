@@ -14,9 +14,10 @@ Every trial below ran the tree stage alone on release 1.4's placement
 (``build/ilf/3_place.odb`` of commit 8fc5e02) on 2 threads, with the stage's
 own steps up to the tree and its SRAM buffers, and stopped before the
 repairs. The mean arrival is the tree stage's own figure at SS and FF on
-estimated wires, the latency range and skew are the tree builder's
-(``CTS-0901``), and the port skew is the worst port register against the mean
-at each corner.
+estimated wires, the latency range and skew are the tree builder's own
+summary of the tree (its lines for e0 and e4 are in
+``tools/logs/r29_tree.txt``), and the port skew is the worst port register
+against the mean at each corner.
 
 Trials at the tree stage
 ========================
@@ -56,8 +57,8 @@ h3      h1 with ``ICGx2`` LVT elsewhere               282.6, 189.7 272.5-300.9, 
 The SLVT cells and the larger gate take 90 ps off the mean, and the bound of
 40 ps 32 ps more, because the builder then pads fewer branches to the slowest
 one. Bounds above 33 ps give the same tree. More buffer sizes, other clusters
-and other gate sizes did not beat e4. The builder's copies of gates
-(``-clone_clock_gates`` in the router) changed nothing.
+and other gate sizes did not beat e4. Letting the builder copy clock
+gates changed nothing.
 
 The own trunk of t1 placed a ``BUFx24`` root beside the pin, one spine buffer
 for each half of the core and six taps at the centres of their loads, and
@@ -118,8 +119,11 @@ SRAM clock pins
 
 The tree builder warned of slews of 216 and 213 ps on two SRAM clock nets in
 release 1.4, and of 210 ps in every trial above. That is its estimate at the
-tree stage. The routed pins at SS have these slews (rise, ps), and their
-arrival (ps); the high phase at 1.7 GHz is 294 ps.
+tree stage. The routed pins at SS have these slews (rise, ps) and arrivals
+(ps). At 1.7 GHz the high phase at the sixteen pins is 306.6 to 309.1 ps and
+the low phase 279.2 to 283.0 ps, and at least 261.0 and 236.2 ps with the
+early fall against the late rise (design review R37). The view sets no pulse
+width and a minimum period of 157 ps.
 
 ============================ ============= ============= =============
 SRAM                         1.4, 1.5 GHz  1.5, 1.5 GHz  1.5, 1.7 GHz
@@ -147,20 +151,20 @@ Power
 The three sign-off power runs at 1.5 GHz on this layout, split by
 ``make power-breakdown``, against release 1.4's (r28), in mW:
 
-======================= ================= =================
-kind                    1.4: full, idle,  1.5: full, idle,
-                        SAO-only          SAO-only
-======================= ================= =================
-clock tree buffers      7.928 2.685 5.609 7.616 2.192 5.070
-clock gates             0.458 0.109 0.289 0.746 0.227 0.485
-flip-flop clock pins    5.194 0.267 2.526 5.190 0.267 2.528
-flip-flop data          3.869 0.030 2.032 3.839 0.030 2.024
-logic                   12.546 0.000 3.618 12.747 0.000 3.603
-hold buffers            0.173 0.000 0.108 0.102 0.000 0.063
-leakage                 0.235 0.295 0.273 0.438 0.508 0.482
-total                   30.403 3.386 14.456 30.678 3.224 14.255
-idle, SAO-only share    11.14%, 47.55%    10.51%, 46.47%
-======================= ================= =================
+====================== ==================== ====================
+kind                   1.4: full, idle,     1.5: full, idle,
+                       SAO-only             SAO-only
+====================== ==================== ====================
+clock tree buffers     7.928 2.685 5.609    7.616 2.192 5.070
+clock gates            0.458 0.109 0.289    0.746 0.227 0.485
+flip-flop clock pins   5.194 0.267 2.526    5.190 0.267 2.528
+flip-flop data         3.869 0.030 2.032    3.839 0.030 2.024
+logic                  12.546 0.000 3.618   12.747 0.000 3.603
+hold buffers           0.173 0.000 0.108    0.102 0.000 0.063
+leakage                0.235 0.295 0.273    0.438 0.508 0.482
+total                  30.403 3.386 14.456  30.678 3.224 14.255
+idle, SAO-only share   11.14%, 47.55%       10.51%, 46.47%
+====================== ==================== ====================
 
 ======================================= ================= =================
 unit                                    1.4: full, idle,  1.5: full, idle,
