@@ -17,47 +17,54 @@ repairs. The mean arrival is the tree stage's own figure at SS and FF on
 estimated wires, the latency range and skew are the tree builder's own
 summary of the tree (its lines for e0 and e4 are in
 ``tools/logs/r29_tree.txt``), and the port skew is the worst port register
-against the mean at each corner.
+against the mean at each corner. The estimate is ``make power-estimate`` on the trial's tree,
+with the activity of release 1.4's three sign-off power runs (r28): it
+follows the tree and the gates, but not the logic, whose full-load figure it
+puts about 6 mW above sign-off's. e6 and e9 were not saved and have no
+estimate.
 
 Trials at the tree stage
 ========================
 
-======= ============================================= ============ =============== ===== ======= ==========
-trial   change against release 1.4's tree             mean SS, FF  builder's range depth buffers port skew
-                                                      (ps)         and skew (ps)                 SS, FF (ps)
-======= ============================================= ============ =============== ===== ======= ==========
-e0      release 1.4 (LVT ``BUFx12``, ``BUFx12f``,     396.1, 233.2 397.7-418.2, 20 9-12  2,761
-        RVT ``ICGx1``, bound 25 ps)
-e1      SLVT ``BUFx12f``, ``BUFx16f``, ``BUFx24``     362.9, 232.4 362.3-383.7, 21 10-15 3,040
-        root
-e2      e1, SLVT ``ICGx1`` gates                      325.6, 219.1 321.7-347.1, 25 8-11  2,887
-e3      e1, SLVT ``ICGx2`` gates                      305.9, 207.0 302.0-322.9, 21 7-10  2,480   -10.0, 5.6
-e4      e3, bound 40 ps (taken)                       273.8, 181.6 270.7-295.7, 25 8-12  2,451   -8.3, 10.5
-e7, e8  e3, bound 33 and 50 ps                        as e4        as e4           as e4 as e4   as e4
-e5      e3, clusters of 40 within 60 um               323.6, 217.2 316.8-340.0, 23 8-12  2,276
-e6      e1, SLVT ``ICGx4`` gates                      321.4, 215.0 320.1-339.7, 20 10-15 4,323
-e9      e4 with SLVT ``ICGx3`` gates                  294.9, 198.8 292.4-311.9, 20 7-11  2,098
-f1      e4, clusters of 20 within 40 um               291.2, 198.4 287.9-310.5, 23 8-13  2,715   -8.1, 9.5
-f2      e4, ``BUFx8`` to ``BUFx24`` in the list       285.0, 185.5 279.7-305.1, 25 7-11  2,414   -9.8, -7.5
-f3      f2, clusters of 24 within 40 um               281.4, 189.6 276.6-301.3, 25 7-10  2,564   11.4, 12.1
-f4      e4, non-default rule on every trunk level     as e4        as e4           as e4 as e4   as e4
-f5      e4, slew aim scaled by 0.8                    286.8, 193.1 281.6-306.6, 25 7-11  2,431   -7.2, 5.8
-g1      e4, copies of the gates allowed               as e4        as e4           as e4 as e4   as e4
-t1      e4 below an own trunk: a root beside the      316.0, 211.7 300.0-336.8, 37 9-12  2,547   -21.0, 16.8
-        pin, a spine buffer a band and one tap a
-        grid cell (2 x 4) at its loads' centre
-t2      t1, the tree built only on the tap nets and   not finished
-        the gated nets
-h1      e4, ``ICGx2`` SLVT in gate stacks, ``ICGx1``  310.9, 207.0 301.0-328.5, 27 7-11  2,557   -9.5, -15.4
-        RVT elsewhere
-h2      h1 with ``ICGx1`` LVT elsewhere               302.9, 201.0 296.3-322.6, 26 9-12  2,547   -12.9, -8.1
-h3      h1 with ``ICGx2`` LVT elsewhere               282.6, 189.7 272.5-300.9, 28 7-10  2,456   -17.1, -11.6
-======= ============================================= ============ =============== ===== ======= ==========
+====== ============================================ ============ =============== ===== ======= ============ ==================
+trial  change against release 1.4's tree            mean SS, FF  builder's range depth buffers port skew    estimate, mW
+                                                    (ps)         and skew (ps)                 SS, FF (ps)  (full, idle, SAO)
+====== ============================================ ============ =============== ===== ======= ============ ==================
+e0     release 1.4 (LVT ``BUFx12``, ``BUFx12f``,    396.1, 233.2 397.7-418.2, 20 9-12  2,761                37.03, 3.41, 14.93
+       RVT ``ICGx1``, bound 25 ps)
+e1     SLVT ``BUFx12f``, ``BUFx16f``, ``BUFx24``    362.9, 232.4 362.3-383.7, 21 10-15 3,040                40.55, 4.78, 17.34
+       root
+e2     e1, SLVT ``ICGx1`` gates                     325.6, 219.1 321.7-347.1, 25 8-11  2,887                39.66, 4.29, 16.64
+e3     e1, SLVT ``ICGx2`` gates                     305.9, 207.0 302.0-322.9, 21 7-10  2,480   -10.0, 5.6   37.89, 3.70, 15.44
+e4     e3, bound 40 ps (taken)                      273.8, 181.6 270.7-295.7, 25 8-12  2,451   -8.3, 10.5   37.19, 3.23, 14.75
+e7, e8 e3, bound 33 and 50 ps                       as e4        as e4           as e4 as e4   as e4        as e4
+e5     e3, clusters of 40 within 60 um              323.6, 217.2 316.8-340.0, 23 8-12  2,276                38.39, 4.31, 16.16
+e6     e1, SLVT ``ICGx4`` gates                     321.4, 215.0 320.1-339.7, 20 10-15 4,323                not run
+e9     e4 with SLVT ``ICGx3`` gates                 294.9, 198.8 292.4-311.9, 20 7-11  2,098                not run
+f1     e4, clusters of 20 within 40 um              291.2, 198.4 287.9-310.5, 23 8-13  2,715   -8.1, 9.5    38.54, 3.82, 15.44
+f2     e4, ``BUFx8`` to ``BUFx24`` in the list      285.0, 185.5 279.7-305.1, 25 7-11  2,414   -9.8, -7.5   36.40, 3.09, 14.15
+f3     f2, clusters of 24 within 40 um              281.4, 189.6 276.6-301.3, 25 7-10  2,564   11.4, 12.1   36.44, 2.97, 14.15
+f4     e4, non-default rule on every trunk level    as e4        as e4           as e4 as e4   as e4        as e4
+f5     e4, slew aim scaled by 0.8                   286.8, 193.1 281.6-306.6, 25 7-11  2,431   -7.2, 5.8    37.28, 3.41, 14.84
+g1     e4, copies of the gates allowed              as e4        as e4           as e4 as e4   as e4        as e4
+t1     e4 below an own trunk: a root beside the     316.0, 211.7 300.0-336.8, 37 9-12  2,547   -21.0, 16.8  38.80, 4.86, 16.37
+       pin, a spine buffer a band and one tap a
+       grid cell (2 x 4) at its loads' centre
+t2     t1, the tree built only on the tap nets and  not finished                                            not run
+       the gated nets
+h1     e4, ``ICGx2`` SLVT in gate stacks, ``ICGx1`` 310.9, 207.0 301.0-328.5, 27 7-11  2,557   -9.5, -15.4  38.81, 3.66, 15.95
+       RVT elsewhere
+h2     h1 with ``ICGx1`` LVT elsewhere              302.9, 201.0 296.3-322.6, 26 9-12  2,547   -12.9, -8.1  38.78, 3.77, 15.98
+h3     h1 with ``ICGx2`` LVT elsewhere              282.6, 189.7 272.5-300.9, 28 7-10  2,456   -17.1, -11.6 37.21, 3.06, 14.68
+====== ============================================ ============ =============== ===== ======= ============ ==================
 
 The SLVT cells and the larger gate take 90 ps off the mean, and the bound of
 40 ps 32 ps more, because the builder then pads fewer branches to the slowest
 one. Bounds above 33 ps give the same tree. More buffer sizes, other clusters
-and other gate sizes did not beat e4. Letting the builder copy clock
+and other gate sizes did not beat e4's latency. The power estimates were run
+after release 1.5's sign-off (r30), and f2 and f3, with ``BUFx8`` to
+``BUFx24`` in the list, gave less power in every run than e4 for 8 to 11 ps
+more latency. f3 was then routed (below). Letting the builder copy clock
 gates changed nothing.
 
 The own trunk of t1 placed a ``BUFx24`` root beside the pin, one spine buffer
@@ -223,6 +230,44 @@ full load                                   30.40 mW   30.68 mW   31.2 mW
 idle share                                  11.14%     10.51%     10.0%
 SAO-only share                              47.55%     46.47%     46.2%
 =========================================== ========== ========== ========
+
+Trial f3 routed
+===============
+
+After r30 and r31, f3 ran the whole flow on 4 threads in a copy of the tree
+(settings of commit 1bba013 with ``BUFx8`` to ``BUFx24`` SLVT in the list and
+clusters of 24 within 40 um), then the fast configuration's slack and
+electrical checks and the three power runs at 1.5 GHz::
+
+    FAIL  electrical   11 of 13 items passed, 292 s
+            fail slew/func/SS: 1 pins over; worst hold72342/Y 0.3246 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 295 s
+    figures: period_ns=0.58824 setup_slack_ns=0.018138 hold_slack_ns=0.010836
+    PASS power_ratio workload: 29.515 mW of standard-cell power (at most 31.2 mW)
+    PASS power_ratio idle: 9.93% of the full-load standard-cell power (at most 10%)
+    PASS power_ratio sao_only: 45.83% of the full-load standard-cell power (at most 46.2%)
+
+============================================ ============== ==============
+figure                                       release 1.5    f3
+============================================ ============== ==============
+mean arrival of ``clk`` at SS, routed        264.8 ps       270.3 ps
+ungated trunk                                84 buffers,    80 buffers,
+                                             5.03 mm        4.71 mm
+setup at SS, 1.7 GHz, sign-off               +12.1 ps       +18.1 ps
+hold at FF, sign-off                         +15.3 ps       +10.8 ps
+slew over the limit                          none           one hold buffer,
+                                                            324.6 ps of 320
+full load, 1.5 GHz                           30.68 mW       29.52 mW
+idle and SAO-only shares, 1.5 GHz            10.51, 46.47%  9.93, 45.83%
+============================================ ============== ==============
+
+f3 meets both power shares and the fast grade's setup goal, with 0.8 ps of
+hold to spare over the goal, but one hold buffer on the route misses the slew
+limit by 4.6 ps, so it does not sign off as it stands. It is not release 1.5:
+a release needs its own recorded sign-off and release bars, about two and a
+half hours here, and the slew miss needs an ECO step first. The electrical
+miss, the whole sign-off, the 1.7 GHz power runs and the own checks were not
+run on f3.
 
 Not run
 =======
