@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 80,000 cells: the ceiling is twice that
-cells = 160000
+# planned size, about 80,000 cells
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
