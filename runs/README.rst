@@ -385,3 +385,14 @@ passes sign-off at both grades (r29 to r31).
      - 94,498
      - 17,970
      - r31_release_bars.rst
+   * - r32
+     - 6fbd4f0 (synthesis inputs of 1bba013)
+     - release 1.5's netlist synthesized again; lock and size checks at both grades with the limits that plan 80,000 cells: PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 81,574 (81,472 counted by the size check, at most 120,000)
+     - -
+     - r32_size_limits.rst

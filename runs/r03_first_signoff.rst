@@ -10,7 +10,8 @@ setup and +3.5 ps of hold at SS and FF. The whole sign-off run on it took 33
 minutes with six threads and ended in SIGNOFF FAIL, with 19 checks passed.
 
 Passed: lock, design, bench, coverage (100% of lines and branches), gatesim,
-size (77,106 logic cells of 160,000), equiv, rtl, placement, macros, grid,
+size (77,106 logic cells; the limits of that time planned 160,000, and they
+now plan 80,000, at most 120,000), equiv, rtl, placement, macros, grid,
 routing, lvs, power, parasitics, corners, electrical, sdc and goals
 (``bench_ctu_cycles`` 4,227, ``bench_latency_cycles`` 10).
 
