@@ -104,23 +104,16 @@ shift, where the 10 ns clock leaves them ample time. Inputs are driven by a
 ``BUFx2_ASAP7_75t_R``. The stream outputs carry 5 fF, and the ring and scan
 outputs 10 fF.
 
-Every input of a wide interface lands in a register, and ``in_ready``,
-``par_ready``, ``out_valid`` and ``out_data`` come straight from flip-flops.
-Each port that reaches exactly one register has it placed beside its pin at
-the west edge (see Port registers below). The exception is ``out_ready``, which drives the load enables of
-the output register and the FIFO directly, because a registered ready would
-repeat or drop a beat (design review R2). It has 346.67 ps to reach the enable
-pins of those clock gates and flip-flops. A registered copy of it returns the
-FIFO credits to the sequencer.
-
-A clock gate sees the clock earlier than the registers it drives, so a port
-that reaches a gate enable has less than its budget. ``par_valid`` fed the
-parameter register's gate and missed by 1.9 ps in r05, the one failing
-endpoint of 63,032. That gate now opens on the registered ``par_ready`` alone,
-and ``par_valid`` only sets the valid flag, so no ``par_`` input reaches a gate
-enable. ``in_valid`` still enables the input register's gate, with
-379.67 ps, and ``out_ready`` the output gates, with 346.67 ps. Neither missed
-in r05.
+Every input of a wide interface lands in a register. ``in_ready``,
+``out_valid`` and ``out_data`` come straight from flip-flops, and
+``par_ready`` is decoded by two levels of logic from five registers beside
+its pin. Each port that reaches exactly one register has it placed beside its
+pin at the west edge (see Port registers below). The exception is
+``out_ready``, which reaches the multiplexers of the output registers and the
+FIFO's count and pointers directly, because a registered ready would repeat
+or drop a beat (design review R2). It has 346.67 ps to reach those
+flip-flops. A registered copy of it returns the FIFO credits to the
+sequencer. No stream input reaches a clock-gate enable (see Stream inputs).
 
 In functional mode ``scan_out`` shows the last flip-flop of a chain, which
 nothing outside samples. It still takes the loop filter's 300 ps, counted from
@@ -194,13 +187,15 @@ stream inputs reach only multiplexers and the registers in the table.
 ======================= ========================================= =====================================
 input                   registers it reaches                      gate that holds the value
 ======================= ========================================= =====================================
-``in_data``             ``in_data_q``, every cycle                ``beat_held``, opened by
-                                                                  ``beat_valid``
+``in_data``             ``in_data_q``, in each cycle in which     ``beat_held``, opened by
+                        ``in_ready`` is high                      ``beat_valid``
 ``in_valid``            ``in_ready``, ``beat_valid``              none
-``par_data``            ``par_data_q``, every cycle               ``param_held``, opened by
-                                                                  ``param_offered`` (``par_ready``
-                                                                  a cycle late)
-``par_valid``           ``par_ready``, ``param_valid``            none
+``par_data``            ``par_data_q``, in each cycle in which    ``param_held``, opened by
+                        ``par_ready`` is high                     ``param_accepted`` (a word
+                                                                  taken at the last edge)
+``par_valid``           ``par_valid_q``, its own port register,   none
+                        in each cycle in which ``par_ready`` is
+                        high
 ``out_ready``           ``out_data``, ``out_valid``, FIFO count   output register gate, opened while a
                         and pointers, ``output_taken``, picture   beat is shown or offered
                         state in the sequencer
@@ -372,10 +367,11 @@ reset. It keeps running through a core reset and answers each request as
 refused from the core's reset state, so the ring is always answered. The ring
 domain has no copy of the core reset because it does not need one.
 
-``in_ready``, ``par_ready`` and ``out_valid`` are flip-flops that take the
-second stage of ``u_core_reset``, which is the value its last stage takes at
-the next edge. They therefore fall at the edge at which the core reset takes
-effect without waiting behind the reset's own buffer tree.
+``in_ready`` and ``out_valid`` are flip-flops, and ``par_ready`` is gated by
+one (``ready_allowed``), that take the second stage of ``u_core_reset``, which
+is the value its last stage takes at the next edge. They therefore fall at
+the edge at which the core reset takes effect without waiting behind the
+reset's own buffer tree.
 ``ring_out_valid`` falls at the edge at which the ring reset takes effect, so
 no port accepts or offers a transfer while the logic behind it is in reset.
 

@@ -119,8 +119,8 @@ was not run again for these cases.
    * - R10
      - The ring port has no ready signal, and a write takes about 60 ns to cross. Offset words sent back to back would be lost, as would a word sent during a ring reset or the three cycles after it.
      - medium
-     - The ring moves every flit every cycle, so flow control is the busy status: a request within 10 cycles of the last one that was not busy is answered busy with no effect, and the controller resends it, in order for table halves. Flits during a ring reset and at the first three edges after it are ignored and not passed on.
-     - ``test=full_tables``, which loads its tables with packets on consecutive cycles and resends the busy ones, and ``test=ring_reset`` with flits during the reset
+     - The ring moves every flit every cycle, so flow control is the busy status: a request within 10 cycles of the last one that was not busy is answered busy with no effect, and the controller resends it. For table writes it resends, in order, every table write from the low half of the entry whose write was first answered busy, and it sends the commit only once every earlier request has been answered done (Interface, Ring). Flits during a ring reset and at the first three edges after it are ignored and not passed on.
+     - ``test=full_tables``, which loads its tables with packets on consecutive cycles and resends the busy ones, and ``test=ring_reset`` with flits during the reset. ``test=full_tables`` resends only the requests answered busy, and its reference model builds each entry from the last low half written, as the block does, so it checks the block against the register rule and not the resend procedure above, which no test sends.
    * - R11
      - After six cycles of ``out_ready`` low, six results queue behind the output register. At full input rate the queue never drains, and later windows take 11 cycles against 10.
      - medium

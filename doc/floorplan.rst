@@ -291,17 +291,19 @@ add (see Integration).
 Routing layers
 ==============
 
-========= =========================================================
-layer     use
-========= =========================================================
-M1        cell pins and rails
-M2 to M7  signal routing
-M4 to M7  clock routing
-M4        west pins and SRAM pins
-M5        south pins, narrow rail straps
-M8, M9    supply straps only
-========= =========================================================
+============ =========================================================
+layer        use
+============ =========================================================
+M1           cell pins and rails
+M2 to M7     signal routing
+M4 to M7     clock routing
+M3, M5, M7   short supply bridges and jogs of the via stacks
+M4           west pins and SRAM pins
+M5           south pins
+M8, M9       supply straps only
+============ =========================================================
 
 The top signal layer is M7 and the top supply layer M9, as the specification's
-limits state. The floorplan check fails a design with a signal pin above M7 or
-a supply wire outside M1, M2, M5, M8 and M9.
+limits state. The floorplan check fails a design with a signal pin above M7,
+and holds the supply wires on M3 to M7 to the bounds in Supply on the signal
+layers.

@@ -485,14 +485,14 @@ needs to sample, and it has the 300 ps budget only so that every output is
 constrained. The block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving each
 input, 5 fF on each stream output and 10 fF on each ring and scan output.
 
-``in_ready``, ``par_ready``, ``out_valid`` and ``out_data`` come straight from
-flip-flops, and every input of a wide interface lands in a register at the
-west edge. The exception is ``out_ready``, which drives the load enables of
-the output register and FIFO without a register, because a registered ready
-would repeat or drop a beat. The loop filter must drive it within its 300 ps.
-``in_valid`` and ``out_ready`` also reach clock-gate enables, and a gate sees
-the clock earlier than its registers, so these two have somewhat less than the
-table's time inside. In r16 the worst setup
+``in_ready``, ``out_valid`` and ``out_data`` come straight from flip-flops,
+``par_ready`` is decoded by two levels of logic from five registers beside its
+pin, and every input of a wide interface lands in a register at the west edge.
+The exception is ``out_ready``, which reaches the multiplexers of the output
+registers and the FIFO's count and pointers without a register, because a
+registered ready would repeat or drop a beat. The loop filter must drive it
+within its 300 ps. No stream input reaches a clock-gate enable. In r16 the
+worst setup
 slack was +14.2 ps at SS and the worst hold slack +10.0 ps at FF and +27.8 ps
 at SS.
 
@@ -621,13 +621,14 @@ abandoned and its remaining output beats are lost. While the core is in reset,
 ``in_ready``, ``par_ready`` and ``out_valid`` are low, and the ring node answers
 every request for the core as refused, so the ring is always answered.
 
-A ring reset alone empties the ring node and its side of the crossing, and
-``ring_out_valid`` is low while it lasts. The core goes on filtering and returns
-its side of the crossing to idle. A write whose request had reached the core is
-applied, any other is not, and its response is lost in either case. A request
-that arrives during a ring reset, or at the first three edges after it, is
-ignored and gets no response, so the controller sends it again after its own
-time-out.
+A ring reset alone empties the ring node, its busy spacing included, and its
+side of the crossing, and ``ring_out_valid`` is low while it lasts. The core
+goes on filtering and returns its side of the crossing to idle. A write whose
+request had reached the core is applied, any other is not, and its response is
+lost in either case. A request that arrives during a ring reset, or at the
+first three edges after it, is ignored and gets no response, so the controller
+sends it again after its own time-out. Before it sends a commit again, it
+reads the status register (see Interface, Ring).
 
 Reset sequence
 --------------
@@ -642,7 +643,9 @@ After the resets end:
 #. The ring node acts on flits from the fourth rising ``ring_clk`` edge that
    samples ``ring_rst_n`` high.
 #. The core reset ends at the third rising ``clk`` edge that samples
-   ``rst_n`` high, and the streams can take transfers from then on.
+   ``rst_n`` high. ``par_ready`` rises one cycle after the core reset ends,
+   so the first parameter word is taken at the second edge after it at the
+   earliest.
 #. The configuration registers and all three offset tables must be written
    over the ring, and a commit written, before the first picture.
 #. The first parameter word must carry the picture-start flag.
@@ -690,9 +693,11 @@ The ring has no ready signal, and the busy status is its flow control. A busy
 request has no effect, and the controller must send it again. A table entry is
 built from its low half and the high half written after it, through one
 staging register shared by the three tables. A controller that sends table
-writes closer than 10 cycles must therefore resend, in order, the first table
-write answered busy and every table write after it. Keeping 10 cycles between
-the headers of requests for node 5 avoids the resends.
+writes closer than 10 cycles must therefore resend, in order, every table
+write from the low half of the entry whose write was first answered busy.
+Keeping 10 cycles between the headers of requests for node 5 avoids the
+resends. Interface, Ring gives the controller's other rules: packet framing,
+the order of the commit, and a commit whose response a ring reset lost.
 
 Scan
 ====

@@ -107,7 +107,10 @@ Ring
 
 The ring is a chain of nodes on ``ring_clk``. Each flit is 16 bits, present
 when ``ring_in_valid`` is high. A packet is three flits on consecutive cycles:
-a header, an address and a data flit.
+a header, an address and a data flit. The node takes the first valid flit
+after a cycle without one as a header, and reads a run of valid flits as
+packets of three. A run that ends inside a packet leaves an incomplete packet,
+which is no request, gets no answer and does not count for the busy spacing.
 
 ====== ============ ============================================================
 bits   field        meaning
@@ -147,14 +150,18 @@ core decides it in one cycle.
 
 The ring has no ready signal, because every flit moves on each cycle. Flow
 control is the busy status, so a controller that sends requests back to back
-(the 768 offset-table writes of a picture, for example) loses none of them. It
-sends each request answered busy again, and keeps 10 cycles between the
-headers of requests for node 5 to avoid the retries. Because a table entry is
-built from a low half and the high half written after it, a controller that
-sends table writes closer than that resends, in order, the first write
-answered busy and every table write after it. A request that arrives
-during a ring reset, or at the first three edges after it, is ignored and gets
-no response, so the controller sends it again after its own time-out.
+(the 1,536 offset-table writes of a picture, two halves for each of 768
+entries, for example) loses none of them. It sends each request answered busy
+again, and keeps 10 cycles between the headers of requests for node 5 to avoid
+the retries. Because a table entry is built from a low half and the high half
+written after it, a controller that sends table writes closer than that
+resends, in order, every table write from the low half of the entry whose
+write was first answered busy. It sends the commit only once every earlier
+request has been answered done. A request that arrives during a ring reset, or
+at the first three edges after it, is ignored and gets no response, so the
+controller sends it again after its own time-out. A commit is not idempotent,
+so a controller reads the status register before it sends again a commit whose
+response a ring reset lost: bit 0 or bit 1 set shows that it was applied.
 
 Timing
 ======
@@ -216,9 +223,10 @@ in one staging register shared by the three tables, which core reset clears to
 0. A write to either half counts as a write to the table for the commit rule.
 The tables cannot be read over the ring.
 
-A write of 0 to the control register is answered done and has no effect. An
-address that is unmapped for the kind of access is answered unmapped even
-while a picture is in flight. Reads are answered done during a picture.
+A write of 0 to the control register outside a picture is answered done and has
+no effect. An address that is unmapped for the kind of access is answered
+unmapped even while a picture is in flight. Reads are answered done during a
+picture.
 
 Where requests meet
 ===================

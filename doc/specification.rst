@@ -250,11 +250,12 @@ value is at most 10, the final beat of a CTU included.
 The same limit holds after back-pressure, for every output beat for which
 ``out_ready`` was high from the cycle in which its completing beat was accepted
 until the beat is shown. Beats that a stall delays are queued behind the output
-register, and a queue that persisted at full input rate would add its length
-to every later window. The input therefore takes a beat only while the windows
+register, and a queue that persisted at full input rate would add its length to
+every later window. The input therefore takes a beat only while the windows
 accepted but not yet transferred, including those of the new beat, number at
-most 12. That count bounds the queue and the latency. The queue drains in the first
-two group rows of the next CTU, which complete no window.
+most 12, a window transferred at the same edge included. That count bounds the
+queue and the latency. The queue drains in the first two group rows of the next
+CTU, which complete no window.
 
 Input and read registers
 ========================
@@ -292,7 +293,8 @@ A word without the flag waits, as described above. While the
 core is in reset, ``in_ready``, ``par_ready`` and ``out_valid`` are low and the
 ring node answers every request for the core as refused.
 
-Ring reset alone empties the ring node and its side of the crossing.
+Ring reset alone empties the ring node, its busy spacing included, and its
+side of the crossing, so the first request after it is never busy.
 ``ring_out_valid`` is low while it lasts. The core goes on filtering, and
 returns its side of the crossing to idle. A write whose request had reached the
 core is applied, and any other is not. Its response is lost in either case.
@@ -301,7 +303,10 @@ Each reset passes a three-stage synchronizer of its own clock, so it takes
 effect at the third rising edge that samples it low and ends at the third
 rising edge that samples it high. "In reset" above means between those edges.
 The ring node acts on flits from the fourth rising ``ring_clk`` edge that
-samples ``ring_rst_n`` high, and ignores flits at the first three.
+samples ``ring_rst_n`` high, and ignores flits at the first three. It takes
+the first valid flit from the fourth edge on as a header, so no packet may
+straddle that edge: a packet whose header falls on an ignored edge would be
+read from its address flit, which can look like a request for node 5.
 
 Memories
 ========

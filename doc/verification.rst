@@ -503,8 +503,8 @@ targets:
   orientations, and six offset SRAMs in two columns on the east edge
 - no cell in a halo or pin channel
 - each pin on its edge, in the frozen order
-- signals at M7 or below, straps on M8 and M9, and supply wires on M1, M2,
-  M5, M8 and M9 only (see Floorplan for the M5 rail straps)
+- signals at M7 or below, straps on M8 and M9, and supply wires on M3 to M7
+  within the bounds in Floorplan, Supply on the signal layers
 - each flip-flop a scan flip-flop in one chain only, with chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``
 

@@ -103,7 +103,7 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset enters a three-stage synchronizer in each clock domain"
+reason = "each reset enters a three-stage synchronizer in each domain that it resets"
 
 # ring and core handshake
 [[crossing]]
