@@ -161,7 +161,7 @@ request has been answered done. A request that arrives during a ring reset, or
 at the first three edges after it, is ignored and gets no response, so the
 controller sends it again after its own time-out. A commit is not idempotent,
 so a controller reads the status register before it sends again a commit whose
-response a ring reset lost: bit 0 or bit 1 set shows that it was applied.
+response a ring reset lost. Bit 0 or bit 1 set shows that it was applied.
 
 Timing
 ======

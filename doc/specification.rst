@@ -305,7 +305,7 @@ rising edge that samples it high. "In reset" above means between those edges.
 The ring node acts on flits from the fourth rising ``ring_clk`` edge that
 samples ``ring_rst_n`` high, and ignores flits at the first three. It takes
 the first valid flit from the fourth edge on as a header, so no packet may
-straddle that edge: a packet whose header falls on an ignored edge would be
+straddle that edge. A packet whose header fell on an ignored edge would be
 read from its address flit, which can look like a request for node 5.
 
 Memories
