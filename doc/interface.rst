@@ -162,6 +162,8 @@ at the first three edges after it, is ignored and gets no response, so the
 controller sends it again after its own time-out. A commit is not idempotent,
 so a controller reads the status register before it sends again a commit whose
 response a ring reset lost. Bit 0 or bit 1 set shows that it was applied.
+Neither set shows that it was not applied, or that its picture has already
+ended, which the status register cannot tell apart.
 
 Timing
 ======
